@@ -25,6 +25,63 @@ clock_tree_synthesis \
   -repair_clock_nets
 puts "clock: trees built"
 
+# Bring each leaf buffer to its sinks
+# The tree builder puts its buffers on the branch points of an H-tree and
+# moves a point that falls on a macro to the macro's edge. The macros fill the
+# middle half of the core, so leaf buffers of the channel registers stood up
+# to 58 um from their sinks, and the longest such leaf wire took the
+# registers' clock pin slew to 69 ps at TT. A leaf buffer drives only sinks,
+# so it moves to their centroid, with the tree's dummy loads on its net, and
+# the long wire runs from its parent, which drives two or three buffers.
+set leaf_reach [ord::microns_to_dbu 8.0]
+proc move_inst {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set leaf_moves 0
+set leaf_distance 0
+foreach driver [$block getInsts] {
+  if {![string match clkbuf_* [$driver getName]]} continue
+  set net [[$driver findITerm Y] getNet]
+  set sinks {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set leaf 0
+      break
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {!$leaf || ![llength $sinks]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  set box [$driver getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  if {$distance <= $leaf_reach} continue
+  move_inst $driver $x $y
+  foreach dummy $dummies {
+    move_inst $dummy $x $y
+  }
+  incr leaf_moves
+  set leaf_distance [expr {max($leaf_distance, $distance)}]
+}
+puts [format "clock: %d leaf buffers moved to their sinks, the furthest by %.1f um" \
+  $leaf_moves [ord::dbu_to_microns $leaf_distance]]
+
 # Follow a net up through buffers to its clock pin
 # Clock gates end the walk, so a gated branch has no root here.
 proc buffered_root {net} {
