@@ -123,8 +123,21 @@ foreach miss $misses {
 puts "eco: $hold_fixed hold endpoints delayed"
 
 # Legalize and reroute the nets of every cell that is new, moved or resized
+# Unchanged cells are locked while the legalizer runs, so that only new and
+# resized cells move and fewer routed neighbours are disturbed.
 global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 set changed {}
 set rows [dict create]
@@ -176,18 +189,43 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # Route, and route again where a pin has lost its access
-# The router can stop on a pin of an untouched net that a new neighbour has
-# left without an access point (DRT-1231). That net's wire is removed and
-# the router starts again.
+# The router can stop on a pin that a new neighbour has left without an access
+# point (DRT-1231). Its error names only the message, so the router's output
+# is kept to find the pin. The nets of that cell and of its neighbours lose
+# their wires, and the router starts again.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error $message
   }
-  regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin_name] -> inst_name term_name
-  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  odb::dbWire_destroy [$net getWire]
-  puts "eco: [$net getName] routed again for $pin_name, attempt [expr {$attempt + 1}]"
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name for the pin without access"
+  }
+  set box [$inst getBBox]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[[$other getMaster] isBlock] || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+        || [$other_box yMax] < [$box yMin] - $row_height || [$other_box yMin] > [$box yMax] + $row_height} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin_name has no access point, [dict size $nets] nets around it routed again, attempt [expr {$attempt + 1}]"
 }
 puts "eco: routed"
 cell_census eco
