@@ -9,7 +9,7 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco finish pin-table
+  test-floorplan-check clock global-route route eco eco-hold finish pin-table
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -21,6 +21,7 @@ clock: $(BUILD_DIR)/clock.odb $(BUILD_DIR)/reports/tree_clock.txt
 global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco-hold: $(BUILD_DIR)/eco_hold.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 
 # CI runs the flow through global placement with its checks

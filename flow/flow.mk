@@ -103,8 +103,14 @@ $(BUILD_DIR)/eco.hash: FORCE $(BUILD_DIR)/route.spef
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	@$(RUN) eco $(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 
-$(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/eco.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)
+$(BUILD_DIR)/eco_hold.hash: FORCE $(BUILD_DIR)/eco.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/eco_hold.tcl flow/scan.tcl flow/$(DESIGN)/eco_setup.tcl $(LIBRARY) $(SDC_FILES)
+
+$(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.hash
+	@$(RUN) eco_hold $(OPENROAD) -log $(LOG_DIR)/eco_hold.log flow/eco_hold.tcl
+
+$(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/eco_hold.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco_hold.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@$(RUN) finish $(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
