@@ -49,7 +49,7 @@ include scripts/scan.mk
 
 # Tests that CI runs
 SIGNOFF_CORES ?= 8
-CI_STEPS := ci-model ci-function four-state test-checks ci-place check-floorplan \
+CI_STEPS := ci-model ci-function four-state test-checks check-pins ci-place check-floorplan \
   test-floorplan-check scan-shift test-scan-shift check-slvt ci-early
 
 .PHONY: ci signoff $(filter-out ci-place,$(CI_STEPS))
@@ -75,7 +75,7 @@ ci-early: $(BUILD_DIR)/place.odb
 signoff: $(BUILD_DIR)/final.gds
 	@$(MAKE) --no-print-directory four-state check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/final.odb \
 	  check-slvt SLVT_INPUT=$(BUILD_DIR)/final.v scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
-	@signoff run signoff/hje.toml -j $(SIGNOFF_CORES)
+	@signoff run signoff/hje.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 
 # Write the pin coordinate table of the floorplan
 pin-table: $(BUILD_DIR)/floorplan.odb

@@ -94,13 +94,31 @@ foreach net [$block getNets] {
   }
 }
 set free_area [expr {$core_width * $core_height - $macro_area}]
+
+# Find the second revision's band
+# The band holds a share of the base core's free area. The r2 outline has
+# ceded it already, so its base free area adds the band back, and the same
+# cells fill a larger share of what is left.
+set revision [expr {[info exists ::env(REV)] ? $::env(REV) : "base"}]
+if {$revision eq "r2"} {
+  set r2_cut [expr {round(100 * $r2_free_share * $free_area / ((1.0 - $r2_free_share) * $core_width)) / 100.0}]
+  set r2_core_top [um [$core yMax]]
+  set base_die_height [expr {$die_height + $r2_cut}]
+  set target [expr {$target_utilization * ($free_area + $r2_cut * $core_width) / $free_area}]
+} else {
+  set r2_cut [expr {$r2_free_share * $free_area / $core_width}]
+  set r2_core_top [expr {[um [$core yMax]] - $r2_cut}]
+  set base_die_height $die_height
+  set target $target_utilization
+}
+
 set utilization [expr {$cell_area / $free_area}]
 if {$routed} {
-  verdict utilization [expr {abs($utilization - $target_utilization) <= 0.02}] \
-    [format "routed, %.1f%% of the free area, target %.0f%% +-2" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  verdict utilization [expr {abs($utilization - $target) <= 0.02}] \
+    [format "%s, routed, %.1f%% of the free area, target %.1f%% +-2" $revision [expr {100 * $utilization}] [expr {100 * $target}]]
 } else {
-  verdict utilization [expr {$utilization <= $target_utilization + 0.02}] \
-    [format "placed, %.1f%% of the free area, at most %.0f%% +2" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  verdict utilization [expr {$utilization <= $target + 0.02}] \
+    [format "%s, placed, %.1f%% of the free area, at most %.1f%% +2" $revision [expr {100 * $utilization}] [expr {100 * $target}]]
 }
 
 set macro_top [um [$core yMin]]
@@ -115,8 +133,7 @@ foreach inst $cells {
     set band_area [expr {$band_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
   }
 }
-set r2_cut [expr {$r2_free_share * $free_area / $core_width}]
-set r2_band_room [expr {$core_width * ([um [$core yMax]] - $r2_cut - $band_bottom)}]
+set r2_band_room [expr {$core_width * ($r2_core_top - $band_bottom)}]
 set r2_band [expr {$band_area / $r2_band_room}]
 verdict band [expr {$r2_band <= $band_utilization_limit}] \
   [format "%.1f%% in the r2 outline, limit %.0f%%" [expr {100 * $r2_band}] [expr {100 * $band_utilization_limit}]]
@@ -187,8 +204,8 @@ set side_of {
   probe_* west result_* east load_* south clk south rst_n south scan_* south
   s_axi_* north axi_clk north axi_rst_n north
 }
-set r2_top [expr {[um [$die yMax]] - $r2_cut}]
-set side_limit [expr {(1.0 - $pin_top_fraction) * $die_height}]
+set r2_top [expr {$base_die_height - $r2_cut}]
+set side_limit [expr {(1.0 - $pin_top_fraction) * $base_die_height}]
 set misplaced {}
 set in_band {}
 foreach bterm [$block getBTerms] {

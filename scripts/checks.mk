@@ -1,9 +1,10 @@
 # Project checks beside sign-off
 
 CHECKS_DIR := build/checks
+, := ,
 SLVT_INPUT ?= $(if $(BUILD_DIR),$(BUILD_DIR),build/hje/base)/synth.v
 
-.PHONY: four-state check-slvt test-checks
+.PHONY: four-state check-slvt check-pins test-checks
 
 # Simulate reset from unknown state with Icarus
 four-state:
@@ -12,6 +13,10 @@ four-state:
 # Hold the SLVT share to the specification's limit
 check-slvt: $(SLVT_INPUT)
 	@scripts/check_slvt.py $(SLVT_INPUT)
+
+# Hold the second revision's pins to the base plan
+check-pins:
+	@scripts/compare_pins.py doc/hje_base_pins.csv doc/hje_r2_pins.csv
 
 # Run one bad case, which passes only if its check fails with the expected line
 # Arguments are the case name, the command and the expected line.
@@ -38,5 +43,8 @@ test-checks:
 	$(call expect_failure,slvt_def,scripts/check_slvt.py tests/cases/slvt_bad/netlist.def,FAIL slvt_share 40.00% of 10 standard cells)
 	$(call expect_failure,slvt_no_cells,scripts/check_slvt.py tests/cases/slvt_bad/no_cells.v,FAIL no cell instances found)
 	$(call expect_failure,slvt_missing,scripts/check_slvt.py tests/cases/slvt_bad/missing.v,is not a readable file)
+	$(call expect_failure,pins_east_moved,scripts/compare_pins.py tests/cases/pins_r2/base.csv tests/cases/pins_r2/east_moved.csv,FAIL result_data[0] at (216.096$(,) 4.044))
+	$(call expect_failure,pins_north_shifted,scripts/compare_pins.py tests/cases/pins_r2/base.csv tests/cases/pins_r2/north_shifted.csv,FAIL s_axi_awaddr[0] at x 70.644)
+	$(call expect_failure,pins_north_left_up,scripts/compare_pins.py tests/cases/pins_r2/base.csv tests/cases/pins_r2/north_left_up.csv,off the north edge at 83.22)
 	@passed=$$(grep -c PASS $(CHECKS_DIR)/tests/results); failed=$$(grep -c FAIL $(CHECKS_DIR)/tests/results); \
 	  echo "test-checks: $$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]

@@ -3,16 +3,20 @@ include = "signoff/hje.limits.toml"
 design = "design.json"
 patience = 4
 
+# One run for each revision: base, or r2 with -D rev=r2
+name = "hje-$rev"
+
 # Clocks of a fixed phase
 # axi_clk is divided from clk outside the engine, with its rising edges on every
 # second clk edge, and the SDC times the two together.
 related_clocks = [["axi_clk", "clk"]]
 
 [vars]
-layout = "build/hje/base/final"
+rev = "base"
+layout = "build/hje/$rev/final"
 
 [files]
-synth = "build/hje/base/synth.v"
+synth = "build/hje/$rev/synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 

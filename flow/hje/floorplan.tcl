@@ -46,6 +46,20 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: scan netlist %.0f um2, outline cells %.0f um2, macros %.0f um2, row %.2f um, core %.2f x %.2f um (%.2f:1)" \
   $cell_area $outline_cell_area $macro_area $row_width $core_width $core_height [expr {$core_width / $core_height}]]
 
+# Cede the north band in the second revision
+# The band holds a share of the base core's free area, over the core's width
+# (Hash join engine plan, section Outline). Pins are placed from the base
+# outline: west, south and east pins keep their coordinates, and the north
+# pins keep their x positions on the lower north edge.
+set base_die_height $die_height
+if {$::env(REV) eq "r2"} {
+  set r2_band [expr {round(100 * $r2_free_share * ($core_width * $core_height - $macro_area) / $core_width) / 100.0}]
+  set core_height [expr {$core_height - $r2_band}]
+  set die_height [expr {$die_height - $r2_band}]
+  puts [format "floorplan: r2 cedes %.2f um, core %.3f x %.2f um, die %.3f x %.2f um" \
+    $r2_band $core_width $core_height $die_width $die_height]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \
@@ -238,7 +252,7 @@ proc spread_pins {ports side low high} {
 
 # West and east links stay below the second revision's band
 set side_low [expr {$core_margin + 1.0}]
-set side_high [expr {(1.0 - $pin_top_fraction) * $die_height - 1.0}]
+set side_high [expr {(1.0 - $pin_top_fraction) * $base_die_height - 1.0}]
 spread_pins [ports_like probe_*] west $side_low $side_high
 spread_pins [ports_like result_*] east $side_low $side_high
 

@@ -34,7 +34,12 @@ set core_width [expr {$core_urx - $core_llx}]
 set free_area [expr {$core_width * ($core_ury - $core_lly) - $macro_area}]
 set band_bottom [expr {$macro_top + $macro_halo}]
 set band_room [expr {$core_width * ($core_ury - $band_bottom)}]
-set r2_cut [expr {$r2_free_share * $free_area / $core_width}]
+# The r2 outline has ceded its band already
+if {$::env(REV) eq "r2"} {
+  set r2_cut 0.0
+} else {
+  set r2_cut [expr {$r2_free_share * $free_area / $core_width}]
+}
 set r2_band_room [expr {$core_width * ($core_ury - $r2_cut - $band_bottom)}]
 set summary [format "utilization %.1f%%  band %.1f%%  band in r2 %.1f%%  cells %.0f um2  band cells %.0f um2  r2 cut %.2f um" \
   [expr {100 * $cell_area / $free_area}] [expr {100 * $band_area / $band_room}] \
