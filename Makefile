@@ -9,7 +9,7 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco finish pin-table
+  test-floorplan-check clock global-route route eco finish views pin-table
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -22,6 +22,10 @@ global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
+
+# Hand-off views beside the GDS, netlist and SPEF of the finish stage: the
+# abstract, a timing model for each corner and the constraints they read
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib)
 
 # CI runs the flow through global placement with its checks
 ci-place: ci-checks

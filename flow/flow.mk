@@ -110,3 +110,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@$(RUN) finish $(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
 	@mkdir -p doc/images
 	@cp $(BUILD_DIR)/final.png doc/images/$(DESIGN)_$(REV).png
+
+# Write the hand-off views, each corner's timing model in a session of its own
+VIEW_CORNERS := slow typical fast
+$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl $(LIBRARY) $(SDC_FILES)
+	@CORNER=$* $(RUN) views_$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
