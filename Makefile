@@ -9,7 +9,7 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco eco-hold finish pin-table
+  test-floorplan-check clock global-route route eco eco-hold finish views pin-table
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -23,6 +23,10 @@ route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco-hold: $(BUILD_DIR)/eco_hold.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
+
+# Hand-off views beside the GDS, netlist and SPEF of the finish stage: the
+# abstract, a timing model for each corner and the constraints they read
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib)
 
 # CI runs the flow through global placement with its checks
 ci-place: ci-checks
@@ -50,7 +54,7 @@ include scripts/scan.mk
 
 # Tests that CI runs
 SIGNOFF_CORES ?= 8
-CI_STEPS := ci-model ci-function four-state test-checks ci-place check-floorplan \
+CI_STEPS := ci-model ci-function four-state test-checks check-pins ci-place check-floorplan \
   test-floorplan-check scan-shift test-scan-shift check-slvt ci-early
 
 .PHONY: ci signoff $(filter-out ci-place,$(CI_STEPS))
@@ -76,7 +80,7 @@ ci-early: $(BUILD_DIR)/place.odb
 signoff: $(BUILD_DIR)/final.gds
 	@$(MAKE) --no-print-directory four-state check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/final.odb \
 	  check-slvt SLVT_INPUT=$(BUILD_DIR)/final.v scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
-	@signoff run signoff/hje.toml -j $(SIGNOFF_CORES)
+	@signoff run signoff/hje.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
 
 # Write the pin coordinate table of the floorplan
 pin-table: $(BUILD_DIR)/floorplan.odb
