@@ -40,11 +40,11 @@ foreach inst [$block getInsts] {
 }
 
 # Time on the extracted parasitics of the first round
-# The resizer needs the global router to have run in the session.
+# The extraction runs in a session of its own: in this one it dropped the
+# router's patches, and the reroute then found 2,871 nets broken
+# (checkConnectivity) and stopped. The resizer needs the global router to
+# have run in the session.
 global_route -congestion_report_file $report_dir/congestion_eco_hold_start.rpt
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 report_timing_summary eco_hold_before
 

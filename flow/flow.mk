@@ -103,8 +103,11 @@ $(BUILD_DIR)/eco.hash: FORCE $(BUILD_DIR)/route.spef
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	@$(RUN) eco $(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 
-$(BUILD_DIR)/eco_hold.hash: FORCE $(BUILD_DIR)/eco.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/eco_hold.tcl flow/scan.tcl flow/$(DESIGN)/eco_setup.tcl $(LIBRARY) $(SDC_FILES)
+$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.odb flow/extract.tcl
+	@REPORT_STAGE=eco $(RUN) extract $(OPENROAD) -log $(LOG_DIR)/extract_eco.log flow/extract.tcl
+
+$(BUILD_DIR)/eco_hold.hash: FORCE $(BUILD_DIR)/eco.spef
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/eco_hold.tcl flow/scan.tcl flow/$(DESIGN)/eco_setup.tcl $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.hash
 	@$(RUN) eco_hold $(OPENROAD) -log $(LOG_DIR)/eco_hold.log flow/eco_hold.tcl
