@@ -364,6 +364,13 @@ the south edge, and the band above it narrows to 37.6 um. Macros and the clock
 tree may move, but the west, south and east pins keep their coordinates, and
 the AXI4-Lite pins keep their order and x positions on the new north edge.
 
+The floorplan script builds ``r2`` from the base outline (``REV=r2``): it
+sizes the base core, cedes 0.09 x (17,850 - 5,267) / 211.90 = 5.34 um at the
+north edge, and places every pin from the base outline, the north pins on
+the lower edge. The rows fill 78.84 um of the 78.90 um core. The pin table
+doc/hje_r2_pins.csv comes from ``make pin-table REV=r2``, and
+``make check-pins`` compares it with doc/hje_base_pins.csv.
+
 Pins
 ~~~~
 
@@ -442,6 +449,19 @@ which have a whole cycle. The muxed address nets carry C0 and C1 and get no
 delay cells, which a setup margin on them tells the hold repair. If more is
 needed, the macros' clock is tapped about 20 ps early, never late, because a
 late tap makes hold worse (finding R10).
+
+The tree builder places its buffers on the branch points of an H-tree and
+moves a point that falls on a macro to the macro's edge. With the macros
+filling the middle of the core, leaf buffers of the channel registers stood
+up to 58 um from their sinks, and the longest leaf wire took the registers'
+clock pin slew to 69 ps at TT against 60. Each leaf buffer is therefore moved
+to its sinks' centroid once the tree is built, before the macros are hung on
+the nearest leaves; the long wire then runs from its parent, which drives a
+few buffers. The parents stay where the tree builder put them, so some
+leaves arrive late after routing. The second ECO round moves a port register
+more than 30 ps from the mean to a nearby leaf of the same tree and gate
+near the mean, and delays an address pin that misses hold at its mux's
+inputs, never on the address net.
 
 Timing budgets
 --------------

@@ -23,6 +23,11 @@ Run    Record                        Stage reached   WNS (ps)   TNS (ps)        
 13     route_02_trial                detailed route  -60.1      -753.6           -6.6     0         0      6,466
 14     route_02_trial, after ECO     sign-off        +6.2       0                -14.4    0         0      6,475
 15     route_03_base                 sign-off        +6.0       0                +1.4     0         0      6,614
+16     route_04_leaves               detailed route  -20.5      -102.8           -3.1     0         0      6,584
+17     route_04_leaves, first ECO    sign-off timing -0.1       -0.1             -18.6    0         0      6,598
+18     route_04_leaves, second ECO   sign-off        +7.1       0                -7.4     0         0      6,614
+19     r2_01_first                   placement       +2.0       0                +12.3    not kept  none   5,565
+20     r2_01_first                   sign-off        +2.2       0                +1.4     0         0      6,657
 =====  ============================  ==============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -30,5 +35,9 @@ parasitics in run 10 and global-route parasitics in runs 11 and 12, at SS and
 FF together. Run 10's overflow is that of global routing at the platform's
 0.25 adjustment, and later runs route at 0.10. Runs 13 to 15 are sign-off's
 figures on extracted parasitics in the functional mode, with hold as the
-worst of the three corners, and DRC is the router's count in run 13 and the
-kit's deck in runs 14 and 15. DRC was not run before run 13.
+worst of the three corners, and DRC is the router's count in runs 13 and 16
+and the kit's deck in runs 14, 15, 18 and 20. DRC was not run before run 13.
+Run 16 is the flow's own timing on extracted parasitics, with the scan
+enable's paths at the clk period, and run 17 is sign-off's slack check
+alone. Runs 19 and 20 are the second revision (r2) on 6 threads; the other
+runs are the base outline on 8.

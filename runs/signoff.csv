@@ -1,17 +1,33 @@
 name,figure,value
-hje,bench_latency_cycles,17
-hje,bench_random_tuples_per_cycle,0.646
-hje,bench_tuples_per_cycle,1
-hje,cell_area_um2,6494.3
-hje,core_area_um2,17850.1
-hje,die_area_um2,19148.1
-hje,excepted_endpoints,0
-hje,exceptions,1
-hje,hold_slack_ns,0.001449
-hje,period_ns,0.909
-hje,power_mw,76.075
-hje,setup_slack_ns,0.005967
-hje,synth_cells,29317
-hje,throughput_gtuples_per_s,1.10011
-hje,timed_endpoints,40508
-hje,wire_length_um,372399
+hje-base,bench_latency_cycles,17
+hje-base,bench_random_tuples_per_cycle,0.646
+hje-base,bench_tuples_per_cycle,1
+hje-base,cell_area_um2,6499.41
+hje-base,core_area_um2,17850.1
+hje-base,die_area_um2,19148.1
+hje-base,excepted_endpoints,0
+hje-base,exceptions,1
+hje-base,hold_slack_ns,-0.007424
+hje-base,period_ns,0.909
+hje-base,power_mw,75.992
+hje-base,setup_slack_ns,0.00711
+hje-base,synth_cells,29317
+hje-base,throughput_gtuples_per_s,1.10011
+hje-base,timed_endpoints,40508
+hje-base,wire_length_um,370693
+hje-r2,bench_latency_cycles,17
+hje-r2,bench_random_tuples_per_cycle,0.646
+hje-r2,bench_tuples_per_cycle,1
+hje-r2,cell_area_um2,6546.1
+hje-r2,core_area_um2,16705.9
+hje-r2,die_area_um2,17993.5
+hje-r2,excepted_endpoints,0
+hje-r2,exceptions,1
+hje-r2,hold_slack_ns,0.001393
+hje-r2,period_ns,0.909
+hje-r2,power_mw,76.1185
+hje-r2,setup_slack_ns,0.002158
+hje-r2,synth_cells,29317
+hje-r2,throughput_gtuples_per_s,1.10011
+hje-r2,timed_endpoints,40508
+hje-r2,wire_length_um,373713
