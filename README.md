@@ -91,7 +91,7 @@ the r2 outline), SLVT 6.0%, scan shift 8 of 8 chains; and for the r2 layout
 of `69dd0ea`: SLVT 5.98%, scan shift 8 of 8 chains, the r2 pins as in the
 base plan, and the floorplan check 10 passed and 1 failed (utilization, see
 below). CI (`make ci`, 12 steps) passed in a clean clone with an empty HOME
-at `7987b49`.
+at `4c6bf87`, in 16 minutes on 8 cores.
 
 Open:
 
