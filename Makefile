@@ -57,7 +57,7 @@ SIGNOFF_CORES ?= 8
 CI_STEPS := ci-model ci-function four-state test-checks check-pins ci-place check-floorplan \
   test-floorplan-check scan-shift test-scan-shift check-slvt ci-early
 
-.PHONY: ci signoff $(filter-out ci-place,$(CI_STEPS))
+.PHONY: ci signoff check-built-pins $(filter-out ci-place,$(CI_STEPS))
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -77,10 +77,24 @@ ci-early: $(BUILD_DIR)/place.odb
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 # Rebuild to GDS, run the project's own checks and the whole sign-off
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/final.gds
 	@$(MAKE) --no-print-directory four-state check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/final.odb \
-	  check-slvt SLVT_INPUT=$(BUILD_DIR)/final.v scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
-	@signoff run signoff/hje.toml -D rev=$(REV) -j $(SIGNOFF_CORES)
+	  check-slvt SLVT_INPUT=$(BUILD_DIR)/final.v scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v \
+	  check-built-pins
+	@signoff run signoff/hje.toml -D rev=$(REV) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Hold the built layout's pins to the committed plan
+# The base layout must match its table exactly, and r2 must keep the base
+# plan as compare_pins.py states it.
+check-built-pins: $(BUILD_DIR)/final.odb
+	@PIN_DB=$< PIN_TABLE=$(BUILD_DIR)/reports/pins.csv $(OPENROAD) scripts/pin_table.tcl | grep -E '^pin_table: '
+ifeq ($(REV),base)
+	@cmp doc/hje_base_pins.csv $(BUILD_DIR)/reports/pins.csv && echo "check-built-pins: base pins as planned"
+else
+	@scripts/compare_pins.py doc/hje_base_pins.csv $(BUILD_DIR)/reports/pins.csv
+endif
 
 # Write the pin coordinate table of the floorplan
 pin-table: $(BUILD_DIR)/floorplan.odb

@@ -97,9 +97,12 @@ source flow/$design/eco.tcl
 # Delay the data into the registers that miss hold
 # Each endpoint under the margin at either corner takes one delay cell ahead
 # of its pin, where its setup slack can pay for it.
-# The endpoints are listed before any insertion changes the timing.
+# The endpoints are listed before any insertion changes the timing. The
+# macros' address pins take no delay (their muxed nets carry C0 and C1), so
+# all_registers, which lists the macros too, is filtered.
 set misses {}
 foreach pin [all_registers -data_pins] {
+  if {[string match */addr_in* [get_full_name $pin]]} continue
   set slack [get_property $pin slack_min]
   if {$slack < $eco_hold_margin_ps} {
     lappend misses [list [get_full_name $pin] $slack [get_property $pin slack_max]]

@@ -67,7 +67,7 @@ $(BUILD_DIR)/reports/ir.txt: $(BUILD_DIR)/ir.hash
 
 $(BUILD_DIR)/clock.hash: FORCE $(BUILD_DIR)/place.odb
 	@$(STAMP) $@ $(BUILD_DIR)/place.odb flow/clock.tcl flow/repair.tcl flow/scan.tcl \
-	  flow/$(DESIGN)/clock.tcl $(LIBRARY) $(SDC_FILES)
+	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/macro_clock.tcl $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/clock.odb: $(BUILD_DIR)/clock.hash
 	@$(RUN) clock $(OPENROAD) -log $(LOG_DIR)/clock.log flow/clock.tcl

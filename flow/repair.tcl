@@ -18,9 +18,11 @@ proc repair_hold {} {
 
   # Free the delay cells
   # The platform bars every xp cell for pin access, but the HB delay cells
-  # give more hold delay than a BUFx2 in less area. BUFx2 alone took 9,632
-  # buffers and crowded the macro channels.
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  # give more hold delay than a BUFx2 in less area. The resizer takes its
+  # hold cell from the lowest-leakage flavour (RVT), so the delay cells are
+  # freed in RVT as well as LVT. With LVT alone it chose BUFx2_R, and 7,667
+  # of them filled the macro channels.
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $hold_setup_margin_ps \
     -max_buffer_percent $hold_buffer_percent

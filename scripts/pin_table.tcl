@@ -13,6 +13,7 @@ set height [ord::dbu_to_microns [$die yMax]]
 # Name each pin's edge from its position on the die boundary
 set rows {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned about 48,000 cells; ceiling at twice that
-cells = 96000
+# Planned size corrected at first synthesis: about 30,000 cells with the
+# queues at their full depth of 8; ceiling at twice that
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +75,9 @@ min = 1.1
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline fixed at RTL freeze: base die 216.216 x 88.560 um, which the
+# second revision's die lies within
+[[goal]]
+figure = "die_area_um2"
+max = 19150

@@ -125,37 +125,8 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Hang each macro on the nearest clk leaf
-# Each macro takes a leaf of its own. Two macros on one leaf took its clock
-# pin slew to 59 ps at TT, against a 60 ps limit.
-set leaves [leaf_nets clk]
-set used {}
-foreach entry $macro_clocks {
-  lassign $entry pin old_net
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net location
-    if {$net in $used} continue
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  lappend used $best
-  puts [format "clock: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] [$best getName] \
-    [ord::dbu_to_microns [expr {int($best_distance)}]]]
-}
-
-# Legalize the tree before timing it
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Hang the macros on the clk tree
+source flow/$design/macro_clock.tcl
 
 # Delay the axi_clk root to the clk insertion
 # The register read-out crosses from clk to axi_clk as a synchronous path, so
