@@ -81,6 +81,12 @@ $(BUILD_DIR)/reports/tree_%.txt: $(BUILD_DIR)/%.odb flow/tree_report.tcl
 	@cat $(BUILD_DIR)/reports/tree_$*_slow.txt $(BUILD_DIR)/reports/tree_$*_typical.txt \
 	  $(BUILD_DIR)/reports/tree_$*_fast.txt > $@
 
+# Sort the hold and delay cells by the endpoints they serve
+$(BUILD_DIR)/reports/hold_census.txt: $(BUILD_DIR)/final.odb flow/hold_census.tcl
+	@CENSUS_DB=$< CENSUS_REPORT=$@ $(RUN) hold_census \
+	  $(OPENROAD) -log $(LOG_DIR)/hold_census.log flow/hold_census.tcl
+	@cat $@
+
 $(BUILD_DIR)/global_route.hash: FORCE $(BUILD_DIR)/clock.odb
 	@$(STAMP) $@ $(BUILD_DIR)/clock.odb flow/global_route.tcl flow/repair.tcl $(LIBRARY) $(SDC_FILES)
 
