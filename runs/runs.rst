@@ -28,6 +28,7 @@ Run    Record                        Stage reached   WNS (ps)   TNS (ps)        
 18     route_04_leaves, second ECO   sign-off        +7.1       0                -7.4     0         0      6,614
 19     r2_01_first                   placement       +2.0       0                +12.3    not kept  none   5,565
 20     r2_01_first                   sign-off        +2.2       0                +1.4     0         0      6,657
+21     hold_01_census                reports only    none       none             none     none      none   none
 =====  ============================  ==============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -40,4 +41,6 @@ and the kit's deck in runs 14, 15, 18 and 20. DRC was not run before run 13.
 Run 16 is the flow's own timing on extracted parasitics, with the scan
 enable's paths at the clk period, and run 17 is sign-off's slack check
 alone. Runs 19 and 20 are the second revision (r2) on 6 threads; the other
-runs are the base outline on 8.
+runs are the base outline on 8. Run 21 sorts the hold and delay cells and
+measures the clock trees of run 18's layout, and times or routes nothing of
+its own.
