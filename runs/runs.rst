@@ -5,31 +5,31 @@ Each row is one run of the flow on the full engine at 909 ps. Setup and hold
 are at SS with ideal clocks. Area is the standard-cell area with taps and
 without macros.
 
-=====  ============================  ==============  =========  ===============  =======  ========  =====  =========
-Run    Record                        Stage reached   WNS (ps)   TNS (ps)         Hold     Overflow  DRC    Area
-=====  ============================  ==============  =========  ===============  =======  ========  =====  =========
-1      place_01_first                placement       +7.3       0                -7.6     not kept  none   5,446
-2      place_02_regions              legalization    failed     failed           failed   none      none   none
-3      place_03_scan_enable          placement       -1,369.8   -4,925,417       -6.9     not kept  none   5,542
-4      place_04_band, no guidance    placement       +11.2      0                -7.1     0         none   5,475
-5      place_04_band, macro logic    placement       +15.1      0                -6.9     0         none   5,501
-6      place_04_band, with tuples    placement       -6.1       -6.1             -7.6     0         none   5,508
-7      pdn_01_drop                   drop analysis   -6.1       -6.1             -7.6     0         none   5,508
-8      place_05_baseline             placement       -6.1       -6.1             -7.6     0         none   5,508
-9      place_06_outline              placement       -14.8      -14.8            -9.3     0         none   5,498
-10     clock_01_tree                 clock tree      -16.7      -19.3            +7.6     2,839     none   6,649
-11     global_route_01               global route    -559.0     -24,577.7        -216.2   0         none   not kept
-12     route_01_channels             global route    -13.1      -69.5            +3.1     0         none   6,466
-13     route_02_trial                detailed route  -60.1      -753.6           -6.6     0         0      6,466
-14     route_02_trial, after ECO     sign-off        +6.2       0                -14.4    0         0      6,475
-15     route_03_base                 sign-off        +6.0       0                +1.4     0         0      6,614
-16     route_04_leaves               detailed route  -20.5      -102.8           -3.1     0         0      6,584
-17     route_04_leaves, first ECO    sign-off timing -0.1       -0.1             -18.6    0         0      6,598
-18     route_04_leaves, second ECO   sign-off        +7.1       0                -7.4     0         0      6,614
-19     r2_01_first                   placement       +2.0       0                +12.3    not kept  none   5,565
-20     r2_01_first                   sign-off        +2.2       0                +1.4     0         0      6,657
-21     hold_01_census                reports only    none       none             none     none      none   none
-=====  ============================  ==============  =========  ===============  =======  ========  =====  =========
+=====  ============================  ===============  =========  ===============  =======  ========  =====  =========
+Run    Record                        Stage reached    WNS (ps)   TNS (ps)         Hold     Overflow  DRC    Area
+=====  ============================  ===============  =========  ===============  =======  ========  =====  =========
+1      place_01_first                placement        +7.3       0                -7.6     not kept  none   5,446
+2      place_02_regions              legalization     failed     failed           failed   none      none   none
+3      place_03_scan_enable          placement        -1,369.8   -4,925,417       -6.9     not kept  none   5,542
+4      place_04_band, no guidance    placement        +11.2      0                -7.1     0         none   5,475
+5      place_04_band, macro logic    placement        +15.1      0                -6.9     0         none   5,501
+6      place_04_band, with tuples    placement        -6.1       -6.1             -7.6     0         none   5,508
+7      pdn_01_drop                   drop analysis    -6.1       -6.1             -7.6     0         none   5,508
+8      place_05_baseline             placement        -6.1       -6.1             -7.6     0         none   5,508
+9      place_06_outline              placement        -14.8      -14.8            -9.3     0         none   5,498
+10     clock_01_tree                 clock tree       -16.7      -19.3            +7.6     2,839     none   6,649
+11     global_route_01               global route     -559.0     -24,577.7        -216.2   0         none   not kept
+12     route_01_channels             global route     -13.1      -69.5            +3.1     0         none   6,466
+13     route_02_trial                detailed route   -60.1      -753.6           -6.6     0         0      6,466
+14     route_02_trial, after ECO     sign-off         +6.2       0                -14.4    0         0      6,475
+15     route_03_base                 sign-off         +6.0       0                +1.4     0         0      6,614
+16     route_04_leaves               detailed route   -20.5      -102.8           -3.1     0         0      6,584
+17     route_04_leaves, first ECO    sign-off timing  -0.1       -0.1             -18.6    0         0      6,598
+18     route_04_leaves, second ECO   sign-off         +7.1       0                -7.4     0         0      6,614
+19     r2_01_first                   placement        +2.0       0                +12.3    not kept  none   5,565
+20     r2_01_first                   sign-off         +2.2       0                +1.4     0         0      6,657
+21     hold_01_census                reports only     none       none             none     none      none   none
+=====  ============================  ===============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
 parasitics in run 10 and global-route parasitics in runs 11 and 12, at SS and
