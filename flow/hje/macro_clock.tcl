@@ -97,9 +97,13 @@ puts "clock: [llength $trunks] clk trunk nets to tap"
 # registers that launch into the macro, so that the clock pays part of the
 # macros' 50 ps input hold. Among the trunks in the window the one passing
 # nearest is taken, with at most two macros on a trunk.
-set macro_buffer [lindex $clock_buffers 0]
+set macro_buffer BUFx16f_ASAP7_75t_L
 set macro_lead_ps 20.0
 set macro_window_ps 15.0
+# A tap more than 30 um from its macro is taken only where no trunk passes
+# nearer. A 53 um wire from the buffer gave the macro pin a 102 ps slew at SS
+# on placement parasitics, against the 60 ps clock pin limit at TT.
+set macro_reach [ord::microns_to_dbu 30.0]
 set buffer_delay [dict create slow 42.0 fast 27.0]
 set buffer_slope [dict create slow 0.2 fast 0.15]
 set tapped [dict create]
@@ -110,7 +114,7 @@ proc tap_error {lead} {
 }
 
 proc pick_trunk {target x y residual {skip ""}} {
-  global trunks corners macro_lead_ps macro_window_ps tapped buffer_delay buffer_slope
+  global trunks corners macro_lead_ps macro_window_ps macro_reach tapped buffer_delay buffer_slope
   set best ""
   set best_score 1e12
   foreach trunk $trunks {
@@ -127,7 +131,13 @@ proc pick_trunk {target x y residual {skip ""}} {
         set lead [expr {[dict get $target $corner] - [dict get $arrival $corner] - $delay}]
         set error [expr {max($error, [tap_error $lead])}]
       }
-      set score [expr {$error <= $macro_window_ps ? $distance : 1e9 + $error * 1e6 + $distance}]
+      if {$distance > $macro_reach} {
+        set score [expr {1e15 + $distance}]
+      } elseif {$error <= $macro_window_ps} {
+        set score $distance
+      } else {
+        set score [expr {1e9 + $error * 1e3 + $distance}]
+      }
       if {$score < $best_score} {
         set best $net
         set best_score $score
@@ -248,7 +258,7 @@ foreach entry $macro_clocks {
   set name [[[lindex $entry 0] getInst] getName]
   lassign [dict get $macro_targets $name] launch_mean capture_mean launch_count capture_count
   set arrival [macro_arrival $name]
-  set line "clock: $name"
+  set line [format "clock: %s, clock pin slew %.1f ps" $name [get_property [get_pins $name/$macro_clock_pin] slew_max]]
   foreach corner $corners {
     append line [format " | %s %.1f ps, %+.1f against %d launching, %+.1f against %d capturing" \
       $corner [dict get $arrival $corner] \
