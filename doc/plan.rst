@@ -44,8 +44,12 @@ Other wrappers     ``clock_gate``,    Kit cells for clock gating and the reset
 =================  =================  ========================================
 
 Only the wrappers name kit cells or macros. ``QUEUE_DEPTH`` is the sizing
-parameter (6 to 8, planned 8). It is set at the first synthesis to bring the
-cell count nearest 48,000.
+parameter (6 to 8, planned 8). It was set at the first synthesis to bring the
+cell count nearest the planned size. The specification's first estimate of
+about 48,000 cells was corrected at that synthesis to about 30,000 with the
+queues at their full depth of 8 (29,317 cells), and the limit on cells is
+twice that, 60,000. The routed engine holds about 39,000 cells with taps,
+clock trees and hold cells, and nothing is added to reach a count.
 
 Data flow
 ---------
