@@ -9,7 +9,8 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco eco-hold finish views pin-table
+  test-floorplan-check clock global-route route eco eco-hold finish views test-model-check \
+  copy-views pin-table
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -24,9 +25,47 @@ eco: $(BUILD_DIR)/eco.odb
 eco-hold: $(BUILD_DIR)/eco_hold.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 
-# Hand-off views beside the GDS, netlist and SPEF of the finish stage: the
-# abstract, a timing model for each corner and the constraints they read
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib)
+# Write the hand-off views and hold each timing model to the block's own timing
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/block_$(corner).txt)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  scripts/check_model.py $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(CHECK_DIR)/block_$$corner.txt \
+	    | tee $(CHECK_DIR)/check_$$corner.log || status=1; \
+	done; \
+	sed 's/^/views: /' $(CHECK_DIR)/clock_pins.txt; \
+	ls -l $(VIEW_FILES) | awk '{ printf "views: %10d  %s\n", $$5, $$NF }'; \
+	exit $$status
+
+# Show that the model check fails on one changed arc and on an unread line
+# Arguments are the case name and the line that the check must print.
+define model_case
+	@echo "test-model-check: running $(1)"
+	@python3 tests/cases/bad_model.py $(1) $(VIEW_DIR)/$(DESIGN)_slow.lib $(CHECK_DIR)/tests/$(1).lib \
+	  | sed 's/^/test-model-check: /'
+	@if scripts/check_model.py $(CHECK_DIR)/tests/$(1).lib $(CHECK_DIR)/block_slow.txt \
+	  > $(CHECK_DIR)/tests/$(1).log; then \
+	  echo "test-model-check: FAIL $(1) (the check passed)"; echo FAIL >> $(CHECK_DIR)/tests/results; \
+	elif grep -qF -- '$(2)' $(CHECK_DIR)/tests/$(1).log && grep -qE ' passed, 1 failed$$' $(CHECK_DIR)/tests/$(1).log; then \
+	  grep -F ' FAIL ' $(CHECK_DIR)/tests/$(1).log | sed 's/^/test-model-check: /'; \
+	  echo "test-model-check: PASS $(1)"; echo PASS >> $(CHECK_DIR)/tests/results; \
+	else \
+	  tail -n 3 $(CHECK_DIR)/tests/$(1).log; \
+	  echo "test-model-check: FAIL $(1) (no line '$(2)' as the only failure)"; echo FAIL >> $(CHECK_DIR)/tests/results; \
+	fi
+endef
+
+test-model-check: $(VIEW_DIR)/$(DESIGN)_slow.lib $(CHECK_DIR)/block_slow.txt
+	@rm -rf $(CHECK_DIR)/tests
+	@mkdir -p $(CHECK_DIR)/tests
+	$(call model_case,changed_arc,FAIL setup probe_valid clk rise rise: model)
+	$(call model_case,unread_line,unparsed line: capacitance = )
+	@passed=$$(grep -c PASS $(CHECK_DIR)/tests/results); failed=$$(grep -c FAIL $(CHECK_DIR)/tests/results); \
+	  echo "test-model-check: $$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+# Copy the abstract and the timing models into views/REV for committing
+copy-views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+	@mkdir -p views/$(REV)
+	@cp $^ views/$(REV)/
+	@echo "copy-views: $(words $^) files to views/$(REV)"
 
 # CI runs the flow through global placement with its checks
 ci-place: ci-checks
@@ -76,8 +115,9 @@ ci-early: $(BUILD_DIR)/place.odb
 	@signoff run signoff/hje.toml --early $(BUILD_DIR)/place.odb \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
-# Rebuild to GDS, run the project's own checks and the whole sign-off
+# Rebuild to GDS and the views, run the project's own checks and the whole sign-off
 signoff: $(BUILD_DIR)/final.gds
+	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory four-state check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/final.odb \
 	  check-slvt SLVT_INPUT=$(BUILD_DIR)/final.v scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
 	@signoff run signoff/hje.toml -D rev=$(REV) -j $(SIGNOFF_CORES)

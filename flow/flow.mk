@@ -120,7 +120,39 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@mkdir -p doc/images
 	@cp $(BUILD_DIR)/final.png doc/images/$(DESIGN)_$(REV).png
 
-# Write the hand-off views, each corner's timing model in a session of its own
+# Hand-off views
+# The views read the finished database and have no rule back to the stages,
+# so they never start a stage: run the finish stage first. Each corner's
+# timing model is written in a session of its own.
+VIEW_DIR := $(BUILD_DIR)/views
+CHECK_DIR := $(BUILD_DIR)/model_check
 VIEW_CORNERS := slow typical fast
-$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl $(LIBRARY) $(SDC_FILES)
+VIEW_MODES := func shift
+FINISHED := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
+  $(VIEW_DIR)/$(DESIGN)_supply.v $(VIEW_DIR)/$(DESIGN).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEW_DIR)
+	@cp $(BUILD_DIR)/final.gds $@
+
+$(VIEW_DIR)/$(DESIGN).spef: $(BUILD_DIR)/final.spef
+	@mkdir -p $(VIEW_DIR)
+	@cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_supply.v &: $(FINISHED) \
+  flow/views_layout.tcl $(LIBRARY)
+	@$(RUN) views_layout $(OPENROAD) -log $(LOG_DIR)/views_layout.log flow/views_layout.tcl
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINISHED) flow/views.tcl $(LIBRARY) $(SDC_FILES)
 	@CORNER=$* $(RUN) views_$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINISHED) flow/views_sdc.tcl $(LIBRARY) $(SDC_FILES)
+	@MODE=$* $(RUN) views_$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views_sdc.tcl
+
+# Time the block's own ports at one corner for the model check
+$(CHECK_DIR)/block_%.txt: $(FINISHED) scripts/block_timing.tcl $(LIBRARY) constraints/clocks.sdc
+	@CORNER=$* BLOCK_TIMING=$@ $(RUN) block_timing_$* \
+	  $(OPENROAD) -log $(LOG_DIR)/block_timing_$*.log scripts/block_timing.tcl
