@@ -101,5 +101,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched by location after global placement"
 
+# Committed hand-off views, written by make views and copied by make copy-views
+[[rebuilt]]
+committed = "views/$rev/hje.lef"
+built = "build/hje/$rev/views/hje.lef"
+
+[[rebuilt]]
+committed = "views/$rev/hje_*.lib"
+built = "build/hje/$rev/views/hje_*.lib"
+
 [power]
 workload = "test=workload"
