@@ -1,10 +1,4 @@
 # Hand-off timing model for one corner
-#
-# Each corner's model is written in a session of its own, since with several
-# corners loaded a model gets the slow corner's clock-to-output at every
-# corner. The model is timed in the functional mode on the extracted
-# parasitics of the final database. It counts no driving cell at the ports,
-# since that buffer belongs to the neighbour and a chip's top times it there.
 
 source flow/common.tcl
 source flow/$design/setup.tcl
@@ -14,12 +8,16 @@ set view_dir $build_dir/views
 set work_dir $build_dir/model_check
 file mkdir $view_dir $work_dir
 
+# Load this corner alone
+# With several corners loaded, the model gets the slow corner's clock to
+# output at every corner.
 read_views $corner
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 
 # Read the constraints without the neighbours' driving cell
+# That buffer belongs to the neighbour, and the chip times it at the top.
 foreach sdc $sdc_files {
   set channel [open $sdc]
   set kept [regsub -all -line {^set_driving_cell .*$} [read $channel] ""]
