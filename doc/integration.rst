@@ -1,12 +1,15 @@
 Integration notes
 =================
 
-The engine is one hard block with nine SRAM macros. It takes probe tuples from
-the scan-and-filter block to the west, sends results to the aggregation block
-to the east, takes table loads from the DMA to the south and is configured
-over AXI4-Lite from the north. The port rules are in the interface
-specification (*Hash join engine interface*). This note lists what the chip
-around the engine must do.
+The engine ``hje`` is one flat hard block with nine SRAM macros, and the chip
+places it in eight copies. Each copy takes probe tuples from the
+scan-and-filter block to the west, sends results to the aggregation block to
+the east, takes table loads from the DMA to the south and is configured over
+AXI4-Lite from the north. Two revisions are built from the same netlist and
+constraints: ``base``, and ``r2``, which cedes a band along the north edge to
+the decompression block. You place, time, route and verify either revision
+from the views listed under Views below, without running the flow. The port
+rules are in the interface specification (*Hash join engine interface*).
 
 Neighbours
 ----------
@@ -34,63 +37,217 @@ For full rate the east neighbour's buffer must return credits fast enough.
 The engine sends a tuple every cycle once it holds four credits more than the
 neighbour's delay, in cycles, from taking a tuple to returning its credit.
 
-After ``rst_n`` the hash masks are zero and the tables count as not valid, so
-``probe_ready`` stays low. Write the masks while STATUS.idle is high, then send
-a complete load. Probes flow once that load ends cleanly. A segment cut by a
-reset is not completed by the words that follow it, and you must send the
-whole load again.
+Pins
+----
 
-Clocks and resets
------------------
+Every pin is on the die edge, M4 on the west and east edges and M5 on the
+north and south edges. The coordinates below are pin centres in um, and
+doc/hje_base_pins.csv and doc/hje_r2_pins.csv give every pin.
 
-``clk`` (909 ps) and ``axi_clk`` (1818 ps) must come from one source, with
-``axi_clk`` divided from ``clk`` and its rising edges aligned with every second
-``clk`` edge at the engine's pins. Every path between the two is timed as
-synchronous, so any offset between the two clock pins adds to the skew of
-those paths.
+==========================  =====  =====  ===========================================
+Ports                       Edge   Pins   Position
+==========================  =====  =====  ===========================================
+``probe_*``                 West   130    x 0.120, y 3.468 to 78.396
+``result_*``                East   228    x 216.096, y 3.324 to 78.540
+``load_*``                  South  68     y 0.120, x 10.860 to 106.380
+``rst_n``, ``clk``          South  2      y 0.120, x 107.484 and 108.252
+``scan_*``                  South  17     y 0.120, x 142.092 to 200.220
+``s_axi_*``                 North  106    x 65.244 to 150.972
+``axi_clk``, ``axi_rst_n``  North  2      x 107.724 and 108.492
+==========================  =====  =====  ===========================================
 
-Port budgets are given in the interface specification, section Port timing.
-The constraints assume that each input is driven through a buffer of about the
-strength of ``BUFx4_ASAP7_75t_R`` and that each output sees about 5 fF, a
+The base die is 216.216 x 88.560 um and the ``r2`` die 216.216 x 83.220 um,
+with the same origin. In ``r2`` a band of 5.34 um along the north edge, 9% of
+the base block's free area, belongs to the decompression block. Only the
+north edge changes: its pins move down with it from y 88.440 to y 83.100, and
+keep their order and x positions. The west, south and east pins have the same
+coordinates in both revisions. The west and east pins end below 78.6 um, so
+no pin of either revision lies in the band, and either revision fits the same
+chip without moving a west, south or east wire.
+
+Clocks
+------
+
+``clk`` (909 ps) enters on the south edge at x 108.252 um and ``axi_clk``
+(1818 ps) on the north edge at x 107.724 um. ``axi_clk`` must be divided
+from ``clk`` outside the engine, with its rising edges on every second
+``clk`` edge. Every path between the two clocks is timed as synchronous, so
+the two edges must reach their pins together, within the window given in the
+figures below. The window is the crossings' own slack at each corner, after
+the block's uncertainty.
+
+Each tree's insertion delay runs from its pin to the register and macro clock
+pins, without a driving cell at the pin and without derates. Balance your tree
+so that the pin sees each edge early by the mean insertion, which clocks the
+engine's registers together with the neighbours'. The timing models give
+the same insertion range as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin.
+
+The port budgets are given in the interface specification, section Port
+timing, and count from that mean arrival. The constraints drive each input through ``BUFx4_ASAP7_75t_R`` and
+load each output with 5 fF, which stands for a neighbour's port buffer and a
 short wire into one flip-flop.
 
-Both resets must be synchronous to ``axi_clk`` and change within 250 ps after
-its rising edge. Drive them from registers on ``axi_clk``. Either can be
-asserted alone, with the effects given in the interface specification,
-section Resets.
+Resets
+------
+
+Both resets are active low and synchronous to ``axi_clk``. Drive each from a
+register on ``axi_clk`` placed near the engine, so that it changes within
+250 ps of the rising edge as the engine's registers see it. The ready outputs
+are gated by the reset pins themselves, so they fall through logic alone
+after a reset pin falls (up to 250 ps at SS in the base and 320 ps in
+``r2``). The timing models hold these paths as combinational arcs from
+``rst_n`` and ``axi_rst_n``.
+
+===============  =============================  ================================
+Reset alone      Live again (edges A and B as   What the neighbours must do
+                 in *Hash join engine
+                 interface*, section Resets)
+===============  =============================  ================================
+``rst_n``        ``load_ready`` and             The host writes the masks while
+                 ``result_up`` at A + 4, the    STATUS.idle is high. The DMA
+                 AXI readies at A + 6,          sends the whole load again,
+                 ``probe_ready`` after a clean  including any segment that the
+                 load                           reset cut. The east neighbour
+                                                sends credits again once
+                                                ``result_up`` rises.
+``axi_rst_n``    The AXI readies at B + 8       Reset the host's AXI master
+                                                with it. Traffic, tables and
+                                                masks are unchanged.
+===============  =============================  ================================
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's M7 straps, 20 of each, 0.544 um wide at a
+pitch of 10.8 um. The ``VDD`` straps start at x 3.560 and the ``VSS`` straps
+at x 2.888, and all run from y 2.151 to 86.409 um in the base and to
+81.009 um in ``r2``. The block uses nothing above M7.
+
+Drop M8 straps of both nets across the block, with a via array on every M7
+strap of the same net that they cross, and join them to M9 straps that reach
+the bumps. The ASAP7 platform of OpenROAD-flow-scripts gives M8 and M9 no
+resistance, so set their layer resistance before you analyse the grid.
+
+The static drop limit is 3% of 0.7 V on each rail for the engine and the chip
+together, because the two drops add. The block's own drop is measured from
+its M7 straps, held at the supply along their whole length, at the
+workload's power with 4 mW for each 256x64 and 2.5 mW for each 256x32 macro.
+The rest of the 3%, given in the figures below, is left to your grid,
+including the drop along each M7 strap between your vias.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` while ``scan_en``
-is high, at up to 100 MHz with both clocks at 10 ns. Each chain holds the
-registers of one clock domain. Assert both resets after every shift, because
-the shift leaves the state undefined. Tie ``scan_en`` to 0 in functional use.
+Eight chains shift while ``scan_en`` is high, at up to 100 MHz with both
+clocks at 10 ns. Each chain holds the registers of one clock domain, and the
+reset register stages are on none. Every scan flip-flop inverts, so a chain of
+odd length returns its pattern inverted. The chains are the same length in
+both revisions.
 
-Physical views
---------------
+=======  =========  =========  ================  =================  ==========
+Chain    Domain     Registers  Input             Output             Output
+=======  =========  =========  ================  =================  ==========
+0        clk        1,367      ``scan_in[0]``    ``scan_out[0]``    Inverted
+1 to 6   clk        1,368      ``scan_in[1:6]``  ``scan_out[1:6]``  True
+7        axi_clk    99         ``scan_in[7]``    ``scan_out[7]``    Inverted
+=======  =========  =========  ================  =================  ==========
 
-The Makefile builds these hand-off views for each revision:
+The scan ports keep the probe link's 360 ps budget in both modes. A shift
+leaves the engine's state undefined, so assert ``rst_n`` and ``axi_rst_n``
+after it. Tie ``scan_en`` to 0 in functional use, as the functional timing
+models assume.
 
-============  ================================================================
-View          Use
-============  ================================================================
-GDS           Layout for chip assembly
-LEF           Abstract with pins, blockages and the M7 supply straps
-Liberty       Timing model of the block
-Netlist       Final Verilog netlist
-SPEF          Parasitics of the block's nets
-SDC           Clocks, port budgets, drivers and loads
-============  ================================================================
+Views
+-----
 
-The macros have a typical-only Liberty view derated by 10%, so the block's
-timing model is an estimate in the same measure. The supply pins are M7
-straps, and M8 and M9 are left to the chip. The static drop limit of 3% is the
-engine's share, measured from its M7 straps, and the chip's drop to them adds
-to it.
+``make views`` (``make views REV=r2`` for the second revision) writes the
+views from the finished database into build/hje/REV/views/. It never runs a
+flow stage, so build the layout with ``make finish`` first.
 
-The second revision gives the north neighbour a band of about 5.4 um along
-the north edge. It is built from the same netlist and constraints. West,
-south and east pins keep their coordinates, and the AXI4-Lite pins keep their
-order and x positions on the lowered north edge, so either revision drops into
-the same chip without moving a west, south or east wire.
+=================================  =====================  ====================================
+View                               Committed              Content
+=================================  =====================  ====================================
+hje.gds                            no                     The finish stage's GDS. The fakeram
+                                                          macros have no layout in the kit and
+                                                          are black boxes in it.
+hje.lef                            views/REV/hje.lef      Size, every signal pin on its layer,
+                                                          ``VDD`` and ``VSS`` on the M7 straps,
+                                                          M1 to M7 and the implants blocked whole
+hje.v, hje_supply.v                no                     Netlist without and with supply pins
+hje_slow.lib, hje_typical.lib,     views/REV/             Timing model at SS, TT and FF, in the
+hje_fast.lib                                              functional mode
+hje.spef                           no                     Parasitics of the block's nets
+hje_func.sdc, hje_shift.sdc        no                     Clocks, port budgets, drivers, loads,
+                                                          derates and case analysis of each mode
+=================================  =====================  ====================================
+
+Times are in ps and capacitances in fF, as in the ASAP7 Liberty files, and
+the SDC files carry no ``set_units``. The ASAP7 platform ships one set of
+extraction rules with a single corner, so no separate slow or fast RC corner
+can be extracted. hje.spef serves both the slow and the fast corner, as it
+does in sign-off.
+
+Each timing model is written in a session with only its own corner loaded,
+from the extracted parasitics, with ``scan_en`` at 0. It counts no driving
+cell at any input, so your own drivers are timed at the top. It carries no
+derate and no clock uncertainty, so apply the chip's own to it. Its clock to
+output is the late arrival, and the early one lies lower (see the figures).
+Allow for that at the hold checks of the inputs that the engine drives, or
+time those paths flat. For a flat run, read hje.v and hje.spef (with
+``-path`` and the instance name) into the chip's timing.
+
+Every port is registered next to its pin, so no port arc of the models passes
+through an SRAM. The block's paths into and out of the macros were signed off
+on the macros' typical-only Liberty view, derated by 10%, and are an
+estimate in that measure.
+
+A check of the project compares every arc of each model with the block's own
+timing at that corner on the same parasitics: setup and hold at each input,
+clock to output at each output, the reset arcs and the clock tree paths, for
+each clock. Each must agree within 2% or 1 ps. The block is timed without a
+driving cell, derates or uncertainty, as the model is, and an output table is
+read at the constraints' 5 fF plus the model pin's own capacitance, as a top
+reads it. ``make views`` runs the check and fails on any difference, a
+missing arc or a line that it cannot read, and ``make test-model-check``
+shows it failing on a model with one changed arc.
+
+The views in views/base and views/r2 were committed at ``52631aa``, written by
+``make views`` from the base layout built by the flow at ``201e1b1`` and the
+``r2`` layout built by the flow at ``69dd0ea``. Sign-off's ``rebuilt`` check
+holds them equal to the views that ``make views`` builds, so after a new
+layout you copy them with ``make copy-views`` (with ``REV=r2`` for the second
+revision).
+
+Figures
+-------
+
+The figures below come from ``make views`` and, for the drop, from
+``signoff run signoff/hje.toml --only ir`` (with ``-D rev=r2``), on the base
+layout built by the flow at ``201e1b1`` and the ``r2`` layout built by the
+flow at ``69dd0ea``. Insertion is the mean with the range over the clock
+pins in parentheses.
+
+==========================================  =======================  =======================
+Figure                                      Base                     ``r2``
+==========================================  =======================  =======================
+``clk`` insertion at SS                     240.1 (201.3 to 319.1)   252.9 (209.5 to 300.5)
+``clk`` insertion at TT                     181.8 (151.6 to 256.4)   191.0 (157.2 to 232.1)
+``clk`` insertion at FF                     149.5 (124.0 to 222.8)   156.9 (128.2 to 197.7)
+``axi_clk`` insertion at SS                 272.0 (262.3 to 281.8)   286.0 (278.4 to 294.1)
+``axi_clk`` insertion at TT                 200.1 (192.4 to 207.6)   210.6 (204.9 to 216.7)
+``axi_clk`` insertion at FF                 158.3 (151.5 to 164.5)   166.8 (162.3 to 171.7)
+``axi_clk`` pin edge after ``clk``'s        -7.6 to +7.7             -13.6 to +2.2
+Clock to output, latest at SS               550.8 (``load_ready``)   570.8 (``load_ready``)
+Clock to output, earliest at FF             193.7 (``scan_out``)     202.7 (``scan_out``)
+Early clock to output under the model's     up to 31.7 at SS         up to 28.8 at SS
+Static drop, worst rail (VSS)               0.62% (4.34 mV)          0.84% (5.89 mV)
+Drop left to the chip                       2.38% (16.7 mV)          2.16% (15.1 mV)
+Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,658 at each
+                                            corner                   corner
+==========================================  =======================  =======================
+
+Times are in ps. The clock to output of each interface at each corner is
+printed by ``make views``. The base layout misses hold at FF by 7.4 ps inside
+the block, into the stage 2 macros, and is not signed off, as the README
+says, and its views describe that layout as it stands.

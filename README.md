@@ -110,6 +110,12 @@ Open:
 - r2 was built before the ECO's locked legalization and second round, so
   `make signoff REV=r2` at the head of main builds a different layout from
   the one signed off; that rebuild has not been run.
+- The views have one SPEF, since the ASAP7 platform's extraction rules hold a
+  single RC corner, so it serves both the slow and the fast corner, as in
+  sign-off. The timing models give the late clock to output only, up to
+  32 ps over the early one at SS (*Integration notes*, section Figures).
+- The committed r2 views come from the r2 layout of `69dd0ea`, the one
+  signed off, and follow it when r2 is rebuilt.
 - The first ECO round counts the macros' address pins among the register
   pins and put delay cells on two of them; the second round takes them off
   and delays those pins at their muxes' inputs (finding R10).
@@ -143,16 +149,21 @@ The flow stages are `make synth`, `floorplan`, `pdn`, `global-place`,
 for the base outline, or with `REV=r2` for the second revision. Each saves
 its database under build/hje/REV/ and runs again only when the content of its
 inputs changes. `make signoff` (with `REV=r2` for the second revision)
-rebuilds to GDS, runs the project's own checks on the final database and
-netlist and then the whole sign-off. On 8 threads the base flow takes about
+rebuilds to GDS and the views, runs the project's own checks on the final
+database and netlist and then the whole sign-off. On 8 threads the base flow takes about
 three hours to GDS, of which detailed routing is about an hour and the two
 ECO rounds about 80 minutes, and the whole sign-off run about 20 minutes
-more.
+more. The views and their model check take about 13 minutes on 4 threads.
 
-`make views` writes the hand-off views beside the finish stage's GDS
-(final.gds), netlist (final.v), DEF and SPEF (final.spef) in build/hje/REV/:
-the abstract views/hje.lef, a timing model for each corner
-(views/hje_slow.lib, hje_typical.lib, hje_fast.lib, each written in a
-session of its own, in the functional mode, without the neighbours' driving
-cell) and the constraints views/hje.sdc that they read. The constraints by
-mode are in constraints/.
+`make views` (with `REV=r2` for the second revision) reads the finished
+database, never a flow stage, and writes the hand-off views into
+build/hje/REV/views/: the GDS, the abstract, the netlist with and without
+supply pins, the SPEF, a timing model for SS, TT and FF, each in a session of
+its own, and the constraints of each mode. It then holds every arc of each
+model to the block's own timing at that corner within 2% or 1 ps, and
+`make test-model-check` shows that check failing on a model with one changed
+arc. The abstract and the three models of each revision are committed in
+views/base and views/r2, where sign-off's `rebuilt` check holds them equal to
+the built ones, and `make copy-views` renews them after a new layout. The
+*Integration notes* describe each view and give the clock, reset, power and
+scan figures that the chip needs.
