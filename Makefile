@@ -9,7 +9,8 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco eco-hold finish views pin-table hold-census
+  test-floorplan-check clock global-route route eco eco-hold finish views pin-table hold-census \
+  overview
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -24,6 +25,7 @@ eco: $(BUILD_DIR)/eco.odb
 eco-hold: $(BUILD_DIR)/eco_hold.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 hold-census: $(BUILD_DIR)/reports/hold_census.txt
+overview: $(BUILD_DIR)/overview.png
 
 # Hand-off views beside the GDS, netlist and SPEF of the finish stage: the
 # abstract, a timing model for each corner and the constraints they read

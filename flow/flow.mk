@@ -126,6 +126,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@mkdir -p doc/images
 	@cp $(BUILD_DIR)/final.png doc/images/$(DESIGN)_$(REV).png
 
+# Draw the overview picture from the final database
+$(BUILD_DIR)/overview.png: $(BUILD_DIR)/final.odb flow/overview.tcl flow/image.py
+	@$(RUN) overview $(OPENROAD) -log $(LOG_DIR)/overview.log flow/overview.tcl
+	@$(PYTHON_EXE) flow/image.py $(BUILD_DIR)/reports/overview_boxes.txt $@
+
 # Write the hand-off views, each corner's timing model in a session of its own
 VIEW_CORNERS := slow typical fast
 $(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl $(LIBRARY) $(SDC_FILES)
