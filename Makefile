@@ -10,7 +10,7 @@ include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
   test-floorplan-check clock global-route route eco eco-hold finish views test-model-check \
-  copy-views pin-table hold-census
+  copy-views pin-table hold-census overview
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -25,6 +25,7 @@ eco: $(BUILD_DIR)/eco.odb
 eco-hold: $(BUILD_DIR)/eco_hold.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 hold-census: $(BUILD_DIR)/reports/hold_census.txt
+overview: $(BUILD_DIR)/overview.png
 
 # Write the hand-off views and hold each timing model to the block's own timing
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/block_$(corner).txt)

@@ -126,6 +126,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@mkdir -p doc/images
 	@cp $(BUILD_DIR)/final.png doc/images/$(DESIGN)_$(REV).png
 
+# Draw the overview picture from the final database
+$(BUILD_DIR)/overview.png: $(BUILD_DIR)/final.odb flow/overview.tcl flow/image.py
+	@$(RUN) overview $(OPENROAD) -log $(LOG_DIR)/overview.log flow/overview.tcl
+	@$(PYTHON_EXE) flow/image.py $(BUILD_DIR)/reports/overview_boxes.txt $@
+
+
 # Hand-off views
 # The views read the finished database and have no rule back to the stages,
 # so they never start a stage: run the finish stage first. Each corner's
