@@ -278,6 +278,15 @@ Macro row                  125.4 + 3 x (12 + 8) + 8 + 12          205.4 um
 ``r2`` die                 216.22 x (88.56 - 5.34)                216.22 x 83.22 um
 =========================  =====================================  ============
 
+The project's floorplan check holds the routed utilization of the free area
+to 51% in the base and 56% in ``r2`` (the same cell area in the smaller
+core), within 2 points either way. Two points are about 4% of the cell
+area, twice the spread of the routed runs of one netlist so far (6,466 to
+6,614 um2 of cells and taps in the run table), which the hold, clock and
+repair cells make. A miss beyond it means that the outline no longer fits
+the netlist. At placement the check allows up to 2 points over the
+target.
+
 The core's free area is 12,583 um2 on the placement grid, so the routed
 trial's cells fill 51.4% of it. The r2 band is 6.0% of the height, and r2
 runs at about 57%. The macro row fits with the plan's channel and strip
