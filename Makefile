@@ -89,6 +89,20 @@ test-floorplan-check: $(BUILD_DIR)/place.odb
 	@grep -q '^check: FAIL r2_band_clear' $(BUILD_DIR)/tests/pin_in_band.log \
 	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
 
+# Rebuild the clock stage with the chains restitched along the trees
+# The trial writes restitch.odb beside clock.odb and reports both. It has no
+# rule back to the stages, so it never starts one: build place.odb and
+# clock.odb first. Shift its chains with make scan-shift SCAN_NETLIST=.
+.PHONY: restitch-trial
+restitch-trial:
+	@$(RUN) restitch $(OPENROAD) -log $(LOG_DIR)/restitch.log flow/scan_restitch_trial.tcl
+	@for stage in clock restitch; do \
+	  CENSUS_DB=$(BUILD_DIR)/$$stage.odb CENSUS_REPORT=$(BUILD_DIR)/reports/hold_census_$$stage.txt \
+	    $(RUN) hold_census_$$stage $(OPENROAD) -log $(LOG_DIR)/hold_census_$$stage.log flow/hold_census.tcl || exit 1; \
+	  SCAN_DB=$(BUILD_DIR)/$$stage.odb $(RUN) scan_links_$$stage \
+	    $(OPENROAD) -log $(LOG_DIR)/scan_links_$$stage.log flow/scan_links.tcl || exit 1; \
+	done
+
 # Project checks beside sign-off
 include scripts/checks.mk
 include scripts/scan.mk
