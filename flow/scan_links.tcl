@@ -37,6 +37,7 @@ proc worst_slack {corner delay args} {
 }
 
 set scan_inputs [get_pins -hierarchical */SI]
+puts [format "scan_links: setup TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 foreach corner {slow fast} {
   puts [format "scan_links: %s setup WNS %.1f ps, hold WNS %.1f ps, scan input hold WNS %.1f ps" $corner \
     [worst_slack $corner max] [worst_slack $corner min] [worst_slack $corner min -to $scan_inputs]]

@@ -21,15 +21,19 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_timing_summary restitch_tree
 
+# Restitch the chains along the trees
+# The restitching comes ahead of setup repair, because a link between two
+# leaves can add a long wire to a flop's functional output. After setup
+# repair it left 31 links over 40 um unrepaired and took WNS to -51 ps.
+restitch_scan_chains $scan_chains $report_dir/scan_chains_restitch.txt
+estimate_parasitics -placement
+report_timing_summary restitch_linked
+
 # Repair setup at SS
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 puts "restitch: setup repaired"
-
-# Restitch the chains along the trees
-restitch_scan_chains $scan_chains $report_dir/scan_chains_restitch.txt
-estimate_parasitics -placement
-report_timing_summary restitch_linked
+report_timing_summary restitch_repaired
 
 # Repair hold at both corners
 repair_hold
