@@ -116,43 +116,47 @@ proc clock_path {net cache_name} {
   return $path
 }
 
-# Order the leaf groups of a chain by walking the clock tree
-# Each entry is {path arrival_sum flop_count leaf}. The branches under a net
-# go in order of falling mean arrival, so a link leaves a later branch for an
-# earlier one and shares as much of the tree as it can.
-proc order_leaf_groups {entries depth} {
+# Walk the leaf groups of a chain down the clock tree
+# Each entry is {path leaf flops}. Under each net the branch nearest to the
+# last flop is walked next, so that a link between two leaves shares as much
+# of the tree as it can and stays short.
+proc walk_leaf_groups {entries depth centers x_name y_name} {
+  upvar $x_name x $y_name y
   if {[llength $entries] == 1} {
-    return [list [lindex $entries 0 3]]
+    set path [nearest_path [lindex $entries 0 2] $centers $x $y]
+    lassign [dict get $centers [lindex $path end]] x y
+    return $path
   }
   set branches [dict create]
   foreach entry $entries {
     dict lappend branches [lindex $entry 0 $depth] $entry
   }
-  set ranked {}
-  dict for {branch members} $branches {
-    set sum 0.0
-    set count 0
-    foreach entry $members {
-      set sum [expr {$sum + [lindex $entry 1]}]
-      incr count [lindex $entry 2]
-    }
-    lappend ranked [list [expr {$sum / $count}] $members]
-  }
   set order {}
-  foreach branch [lsort -real -decreasing -index 0 $ranked] {
-    set members [lindex $branch 1]
-    if {[llength $members] == 1} {
-      lappend order [lindex $members 0 3]
-    } else {
-      lappend order {*}[order_leaf_groups $members [expr {$depth + 1}]]
+  while {[dict size $branches]} {
+    set best ""
+    set best_distance ""
+    dict for {branch members} $branches {
+      foreach entry $members {
+        foreach inst [lindex $entry 2] {
+          lassign [dict get $centers $inst] inst_x inst_y
+          set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $branch
+            set best_distance $distance
+          }
+        }
+      }
     }
+    set members [dict get $branches $best]
+    dict unset branches $best
+    lappend order {*}[walk_leaf_groups $members [expr {$depth + 1}] $centers x y]
   }
   return $order
 }
 
 # Order a group's flops by nearest neighbour from a point
-proc nearest_path {insts x y} {
-  set points [lmap inst $insts { list {*}[inst_center $inst] $inst }]
+proc nearest_path {insts centers x y} {
+  set points [lmap inst $insts { list {*}[dict get $centers $inst] $inst }]
   set path {}
   while {[llength $points]} {
     set best 0
@@ -174,25 +178,15 @@ proc nearest_path {insts x y} {
 }
 
 # Restitch each chain along the clock tree
-# The chains are first stitched by location, before any tree exists, so
-# neighbouring flops often hang on leaves of different arrival, and each such
-# link needs hold delay in shift. Every chain keeps its own flops and ports.
-# Its flops are grouped by leaf net, the groups follow the tree with later
-# branches first, and each group is walked from the flop nearest the last.
-# Links between leaves also pay the derates on the tree below their common
-# net, which links within a leaf never do.
+# The chains are stitched by location before any tree exists, so neighbouring
+# flops often hang on different leaves. A link between two leaves pays the
+# derates on the tree below their common net and often needs hold delay in
+# shift, even with no skew, while a link within one leaf needs none. Every
+# chain keeps its own flops and ports. Its flops are grouped by leaf net, the
+# groups are walked down the tree, nearest branch first, and each group from
+# the flop nearest the last.
 proc restitch_scan_chains {chains report} {
   set block [ord::get_db_block]
-  set arrivals [dict create]
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      set sum 0.0
-      dict for {corner seconds} $corners {
-        set sum [expr {$sum + 1e12 * $seconds}]
-      }
-      dict set arrivals [[sta::sta_to_db_pin $pin] getInst] $sum
-    }
-  }
   set paths [dict create]
   set channel [open $report w]
   set total_before 0.0
@@ -204,23 +198,18 @@ proc restitch_scan_chains {chains report} {
 
       # Group the flops by leaf net
       set groups [dict create]
+      set centers [dict create]
       foreach inst $flops {
-        if {![dict exists $arrivals $inst]} {
-          error "scan: [$inst getName] has no clock arrival"
-        }
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        dict set centers $inst [inst_center $inst]
       }
       set entries {}
       dict for {leaf members} $groups {
-        set sum 0.0
-        foreach inst $members {
-          set sum [expr {$sum + [dict get $arrivals $inst]}]
-        }
         set path [clock_path [[[lindex $members 0] findITerm CLK] getNet] paths]
         if {[$block findBTerm $root] ni [[$block findNet [lindex $path 0]] getBTerms]} {
           error "scan: leaf $leaf of chain $index is not clocked from $root"
         }
-        lappend entries [list $path $sum [llength $members] $leaf]
+        lappend entries [list $path $leaf $members]
       }
 
       # Walk the groups from the input port
@@ -233,14 +222,9 @@ proc restitch_scan_chains {chains report} {
       if {$start_inst ne ""} {
         lassign [inst_center $start_inst] x y
       } else {
-        lassign [inst_center [lindex $flops 0]] x y
+        lassign [dict get $centers [lindex $flops 0]] x y
       }
-      set order {}
-      foreach leaf [order_leaf_groups $entries 1] {
-        set path [nearest_path [dict get $groups $leaf] $x $y]
-        lassign [inst_center [lindex $path end]] x y
-        lappend order {*}$path
-      }
+      set order [walk_leaf_groups $entries 1 $centers x y]
       if {[lsort $order] ne [lsort $flops]} {
         error "scan: chain $index lost flops in the new order"
       }
