@@ -92,7 +92,8 @@ test-floorplan-check: $(BUILD_DIR)/place.odb
 # Rebuild the clock stage with the chains restitched along the trees
 # The trial writes restitch.odb beside clock.odb and reports both. It has no
 # rule back to the stages, so it never starts one: build place.odb and
-# clock.odb first. Shift its chains with make scan-shift SCAN_NETLIST=.
+# clock.odb first. Shift its chains with make scan-shift and SCAN_NETLIST set
+# to restitch.odb.
 .PHONY: restitch-trial
 restitch-trial:
 	@$(RUN) restitch $(OPENROAD) -log $(LOG_DIR)/restitch.log flow/scan_restitch_trial.tcl

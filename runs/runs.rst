@@ -29,6 +29,9 @@ Run    Record                        Stage reached    WNS (ps)   TNS (ps)       
 19     r2_01_first                   placement        +2.0       0                +12.3    not kept  none   5,565
 20     r2_01_first                   sign-off         +2.2       0                +1.4     0         0      6,657
 21     hold_01_census                reports only     none       none             none     none      none   none
+22     scan_01_restitch_trial, A     clock tree       -52.8      -638.7           +4.7     not run   none   6,110
+23     scan_01_restitch_trial, B     clock tree       -19.0      -65.4            +4.7     not run   none   6,111
+24     scan_01_restitch_trial, C     clock tree       -19.0      -65.4            +4.7     not run   none   6,116
 =====  ============================  ===============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -44,3 +47,8 @@ alone. Runs 19 and 20 are the second revision (r2) on 6 threads; the other
 runs are the base outline on 8. Run 21 sorts the hold and delay cells and
 measures the clock trees of run 18's layout, and times or routes nothing of
 its own.
+
+Runs 22 to 24 rebuild the clock stage from the placed base database on 4
+threads, with the scan chains restitched along the trees, after setup repair
+in run 22 and ahead of it in runs 23 and 24. Like run 10 they time SS and FF
+together on placement parasitics, and none was routed.
