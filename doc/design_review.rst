@@ -100,14 +100,19 @@ estimate fails by a margin that a change of plan recovers.
      - high
      - Hold delay goes only ahead of the address muxes and on write data and
        controls. The macro clock may be tapped about 20 ps early, never late.
-     - First post-tree timing report, hold at FF and C0 and C1 at SS
+     - Run record *Both revisions with the macro clock taps*: no hold cell
+       on the 72 muxed address nets, each macro on a clock buffer of its
+       own tapped by arrival, 7 of 9 macros (base) and 8 of 9 (r2) early at
+       every corner, the latest +18.1 ps at SS (base stage 2 directory)
    * - R11
      - The cells were estimated at 5,400 um2, but 9,000 scan flip-flops alone
        take 3,300 um2, so the planned core would run near 60%.
      - medium
      - The outline is sized from 6,500 um2 and fixed from the scan-inserted
        netlist at RTL freeze.
-     - First synthesis record in runs/
+     - Run record *Both revisions with the macro clock taps*: 6,554 um2 of
+       cells and taps routed in base (52.1%) and 6,621 um2 in r2 (57.9%),
+       with the hold cells cut from 588 to 526 um2 in base
    * - R12
      - With the queue's 8:1 read mux in C0, the path took 886 of 909 ps before
        derates, and the read register that the latency assumed was missing
@@ -124,7 +129,9 @@ estimate fails by a margin that a change of plan recovers.
      - The read-out mux is registered on ``clk`` beside ``axi_regs``, the
        ``axi_clk`` root is delayed to match, and the skew is reported at each
        corner.
-     - First post-tree timing report, paths between the clocks
+     - Run record *Both revisions with the macro clock taps*: ``axi_clk``
+       registers 9.9 ps (base) and 11.0 ps (r2) after the ``clk`` mean at
+       SS, and the r2 read-out crossing 1.3 ps short of setup at SS
    * - R14
      - The directory flipped MX puts its clock pin 44 um down channel 1,
        beyond the 60 ps clock-pin slew limit, and launches its read data

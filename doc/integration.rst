@@ -212,42 +212,43 @@ reads it. ``make views`` runs the check and fails on any difference, a
 missing arc or a line that it cannot read, and ``make test-model-check``
 shows it failing on a model with one changed arc.
 
-The views in views/base and views/r2 were committed at ``52631aa``, written by
-``make views`` from the base layout built by the flow at ``201e1b1`` and the
-``r2`` layout built by the flow at ``69dd0ea``. Sign-off's ``rebuilt`` check
-holds them equal to the views that ``make views`` builds, so after a new
-layout you copy them with ``make copy-views`` (with ``REV=r2`` for the second
-revision).
+The views in views/base and views/r2 were written by ``make views`` from
+the layouts that the flow built at ``04ebef8``, and committed with them.
+Sign-off's ``rebuilt`` check holds them equal to the views that ``make views``
+builds, so after a new layout you copy them with ``make copy-views`` (with
+``REV=r2`` for the second revision).
 
 Figures
 -------
 
-The figures below come from ``make views`` and, for the drop, from
-``signoff run signoff/hje.toml --only ir`` (with ``-D rev=r2``), on the base
-layout built by the flow at ``201e1b1`` and the ``r2`` layout built by the
-flow at ``69dd0ea``. Insertion is the mean with the range over the clock
-pins in parentheses.
+The figures below come from ``make views`` and, for the drop, from the
+whole sign-off run (``make signoff``, with ``REV=r2``), on the layouts that
+the flow built at ``04ebef8``, base on 8 threads and ``r2`` on 6. Insertion
+is the mean with the range over the clock pins in parentheses.
 
 ==========================================  =======================  =======================
 Figure                                      Base                     ``r2``
 ==========================================  =======================  =======================
-``clk`` insertion at SS                     240.1 (201.3 to 319.1)   252.9 (209.5 to 300.5)
-``clk`` insertion at TT                     181.8 (151.6 to 256.4)   191.0 (157.2 to 232.1)
-``clk`` insertion at FF                     149.5 (124.0 to 222.8)   156.9 (128.2 to 197.7)
-``axi_clk`` insertion at SS                 272.0 (262.3 to 281.8)   286.0 (278.4 to 294.1)
-``axi_clk`` insertion at TT                 200.1 (192.4 to 207.6)   210.6 (204.9 to 216.7)
-``axi_clk`` insertion at FF                 158.3 (151.5 to 164.5)   166.8 (162.3 to 171.7)
-``axi_clk`` pin edge after ``clk``'s        -7.6 to +7.7             -13.6 to +2.2
-Clock to output, latest at SS               550.8 (``load_ready``)   570.8 (``load_ready``)
-Clock to output, earliest at FF             193.7 (``scan_out``)     202.7 (``scan_out``)
-Early clock to output under the model's     up to 31.7 at SS         up to 28.8 at SS
-Static drop, worst rail (VSS)               0.62% (4.34 mV)          0.84% (5.89 mV)
-Drop left to the chip                       2.38% (16.7 mV)          2.16% (15.1 mV)
+``clk`` insertion at SS                     240.5 (199.0 to 316.2)   253.7 (210.4 to 322.3)
+``clk`` insertion at TT                     182.1 (149.6 to 256.9)   191.6 (157.8 to 258.7)
+``clk`` insertion at FF                     150.0 (122.3 to 225.2)   157.4 (128.6 to 223.9)
+``axi_clk`` insertion at SS                 272.0 (262.6 to 282.8)   285.7 (278.0 to 294.1)
+``axi_clk`` insertion at TT                 200.1 (192.6 to 208.5)   210.5 (204.6 to 216.9)
+``axi_clk`` insertion at FF                 158.4 (151.6 to 165.5)   166.8 (162.0 to 172.0)
+``axi_clk`` pin edge after ``clk``'s        -4.9 to +11.5            -11.7 to -1.3
+Clock to output, latest at SS               557.2 (``load_*``)       559.8 (``s_axi_*``)
+Clock to output, earliest at FF             196.5 (``scan_*``)       208.9 (``scan_*``)
+Early clock to output under the model's     up to 28.6 at SS         up to 29.2 at SS
+Static drop, worst rail (VSS)               0.62% (4.33 mV)          0.80% (5.63 mV)
+Drop left to the chip                       2.38% (16.7 mV)          2.20% (15.4 mV)
 Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,658 at each
                                             corner                   corner
 ==========================================  =======================  =======================
 
 Times are in ps. The clock to output of each interface at each corner is
-printed by ``make views``. The base layout misses hold at FF by 7.4 ps inside
-the block, into the stage 2 macros, and is not signed off, as the README
-says, and its views describe that layout as it stands.
+printed by ``make views``. Neither revision is signed off yet: the base
+layout misses hold at FF by 2.6 ps inside the block at 3 endpoints, and
+``r2`` misses setup at SS by 1.3 ps on the AXI read-out crossing, as the
+README says. The views describe the layouts as they stand. In ``r2`` the
+crossing's slack at SS leaves ``axi_clk`` a window that ends 1.3 ps before
+``clk``'s edge, so balance ``axi_clk`` slightly early there.

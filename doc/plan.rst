@@ -596,3 +596,13 @@ that reason goes in its commit and its run record. The outline and every pin
 coordinate are fixed with the freeze (section Outline and
 doc/hje_base_pins.csv), and ``r2`` is built from this netlist and these
 constraints.
+
+Release
+-------
+
+Release 1.0 of both revisions is made from one commit once both whole
+sign-off runs pass and ``signoff run --release`` passes for each. The layouts
+that the flow built at ``04ebef8`` came within 2.6 ps (base, hold at FF) and
+1.3 ps (``r2``, setup at SS) of that, and their release runs failed for
+those misses alone, so no release has been declared yet. The views of those
+layouts are committed in views/, and the README names the runs.

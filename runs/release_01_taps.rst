@@ -121,4 +121,52 @@ The project's floorplan check on the final databases reads 52.1% routed in
 base (52.6% before) and 57.9% in r2 (58.2% before, a fail), both within the
 check's 2 points of 51% and 56%.
 
-@@SIGNOFF@@
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` (base, ``SIGNOFF_CORES=8``) and
+``make signoff REV=r2 SIGNOFF_FLAGS=--record`` (``SIGNOFF_CORES=6``) ran the
+views and their model check (1,658 of 1,658 arcs within 2% or 1 ps at each
+corner), the project's own checks and the whole sign-off::
+
+    SIGNOFF OPEN hje-base (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF FAIL hje-r2 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, levels, faults, record
+
+=====================  ============================  ============================
+Figure                 Base                          r2
+=====================  ============================  ============================
+Setup, SS / TT / FF    +11.4 / +165.3 / +230.3 ps    -1.3 / +152.9 / +220.2 ps
+Hold, SS / TT / FF     +7.9 / +6.9 / -2.6 ps         +8.7 / +6.0 / +0.8 ps
+Endpoints that miss    3 (hold at FF)                2 (setup at SS)
+Port register skew     38.1 ps (clk, SS)             26.7 ps (clk, SS)
+Clock pin slew, TT     37.7 ps                       30.3 ps
+Static drop            0.62% (VSS)                   0.80% (VSS)
+Power, TT              75.8 mW                       75.9 mW
+DRC, LVS               0 violations, clean           0 violations, clean
+Own checks             all passed                    all passed
+=====================  ============================  ============================
+
+Before this pass the base layout missed hold at FF by 7.4 ps at 29
+endpoints into the stage 2 macros. The worst miss is now -2.6 ps at 3
+endpoints::
+
+    hold/func/FF  -0.002563 ns, registers.wdata_sample[4]$_DFF_P_/QN to registers.masks[356]$_SDFFE_PP0P_/D; 3 of 19979 endpoints miss
+
+The others are ``stage3.directory.held_address[1]`` to
+``stage3.c2_tuple[159]`` (-1.5 ps) and ``stage2.bank1.held_address[2]`` to
+``stage2.bank1.macro`` (-0.1 ps). In r2 the only miss is setup at SS on the
+AXI read-out crossing::
+
+    setup/func/SS  -0.00128 ns, registers.araddr_sample[2]$_DFF_P_/QN to registers.readout[30]$_SDFF_PP1_/D; 2 of 19979 endpoints miss
+
+Its launch comes from ``axi_clk``, whose registers sit 11.0 ps after the
+``clk`` mean at SS in r2 (9.9 ps in base), and the second ECO round's
+sizing read +5.2 ps on the flow's own extraction. Both misses are listed in
+signoff/pending. An ECO round on sign-off's own parasitics, which would size
+the two setup paths and delay the three hold endpoints, was not run.
+
+Not done
+--------
+
+The restitched chains, a tree planned around the macro row and timing the
+two modes as separate scenes in the flow were not tried in this pass.

@@ -32,6 +32,9 @@ Run    Record                        Stage reached    WNS (ps)   TNS (ps)       
 22     scan_01_restitch_trial, A     clock tree       -52.8      -638.7           +4.7     not run   none   6,110
 23     scan_01_restitch_trial, B     clock tree       -19.0      -65.4            +4.7     not run   none   6,111
 24     scan_01_restitch_trial, C     clock tree       -19.0      -65.4            +4.7     not run   none   6,116
+25     clock_02_macro_taps           clock tree       -19.0      -65.4            +4.4     not run   none   6,460
+26     release_01_taps               sign-off         +11.4      0                -2.6     0         0      6,554
+27     release_01_taps, r2           sign-off         -1.3       -2.0             +0.8     0         0      6,621
 =====  ============================  ===============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -52,3 +55,8 @@ Runs 22 to 24 rebuild the clock stage from the placed base database on 4
 threads, with the scan chains restitched along the trees, after setup repair
 in run 22 and ahead of it in runs 23 and 24. Like run 10 they time SS and FF
 together on placement parasitics, and none was routed.
+
+Run 25 is the clock stage of the macro taps on 8 threads, timed as run 10
+is. Runs 26 and 27 are the whole sign-off of both revisions with the macro
+taps, base on 8 threads and r2 on 6, from one commit of the flow; hold is
+the worst of the three corners there, as in runs 13 to 15.
