@@ -603,6 +603,7 @@ Release
 Release 1.0 of both revisions is made from one commit once both whole
 sign-off runs pass and ``signoff run --release`` passes for each. The layouts
 that the flow built at ``04ebef8`` came within 2.6 ps (base, hold at FF) and
-1.3 ps (``r2``, setup at SS) of that, and their release runs failed for
-those misses alone, so no release has been declared yet. The views of those
+1.3 ps (``r2``, setup at SS) of that. Their release runs
+(``signoff run --release`` at ``0fbeb69``) read SIGNOFF FAIL with 29 checks
+passed and slack failed on each, so no release has been declared yet. The views of those
 layouts are committed in views/, and the README names the runs.

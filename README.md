@@ -98,9 +98,10 @@ simulation, and the project's own checks, each shown failing on its bad
 input. The macros now hang on clock buffers of their own, tapped by arrival,
 and hold repair uses the kit's delay cells, which cut the hold cells of the
 base layout from 8,170 (588 um2) to 5,369 (526 um2) and closed the r2
-utilization miss (58.2% to 57.9%). CI (`make ci`, 12 steps) passed in a clean
-clone with an empty HOME at `b938bbe` (38 minutes beside the layout runs)
-and again at @@CICOMMIT@@.
+utilization miss (58.2% to 57.9%). CI (`make ci`, 12 steps) passed in a
+clean clone with an empty HOME at `b938bbe` (38 minutes beside the layout
+runs) and again at `40d6704` (23 minutes beside the sign-off runs); the
+later commits change only documents, records, views and the pending list.
 
 Open:
 
@@ -114,8 +115,9 @@ Open:
   registers 11.0 ps after `clk`'s mean. The ECO's sizing read +5.2 ps.
 - Both remaining misses need an ECO round timed on sign-off's own
   parasitics, which has not been run. Neither revision is signed off, and
-  `signoff run --release` reads SIGNOFF FAIL on both for those misses alone
-  (@@RELEASE@@).
+  `signoff run --release` reads SIGNOFF FAIL on both for those misses
+  alone (`signoff run signoff/hje.toml --release`, with `-D rev=r2`, at
+  `0fbeb69`: 29 passed and slack failed on each).
 - The scan links hold four fifths of the hold cells' area. Restitching the
   chains along the clock tree cut their hold cells at the clock stage from
   3,665 to 75 (run record *Scan chains restitched along the clock tree*),
