@@ -12,11 +12,11 @@ times it flat and no flat-timing script across a hierarchy is needed.
 
 ![Base layout by unit](doc/images/hje_overview.png)
 
-The picture shows the base revision's final layout without its wiring: the
-nine macros in a row on the south edge, one group per stage from west to
-east, the cells coloured by unit, and the pins on the die edge. The routed
-pictures of both revisions are doc/images/hje_base.png and
-doc/images/hje_r2.png.
+The picture shows the base revision's final layout (flow at `04ebef8`, `make
+overview`) without its wiring: the nine macros in a row on the south edge,
+one group per stage from west to east, the cells coloured by unit, and the
+pins on the die edge. The routed pictures of both revisions are
+doc/images/hje_base.png and doc/images/hje_r2.png.
 
 Both revisions are built from one commit of the flow and one synthesized
 netlist, and neither is signed off yet. The whole sign-off runs
@@ -32,11 +32,12 @@ are in signoff/pending and under Closed and open below.
 ## Targets and results
 
 The figures come from those two runs (`signoff run signoff/hje.toml -D
-rev=REV -j 8 --record` inside `make signoff`, flow at `04ebef8`, base on 8
-threads and r2 on 6, run records *Both revisions with the macro clock taps*
-and *Macro clock taps and delay cells for hold*), unless a row names another
-source. Both runs' main figures are in runs/signoff.csv. The SRAM timing
-rests on the macros' typical-only view, which sign-off notes as an estimate.
+rev=REV --record` inside `make signoff`, with -j 8 for base and -j 6 for r2,
+flow at `04ebef8`, base on 8 threads and r2 on 6, run records *Both
+revisions with the macro clock taps* and *Macro clock taps and delay cells
+for hold*), unless a row names another source. Both runs' main figures are
+in runs/signoff.csv. The SRAM timing rests on the macros' typical-only view,
+which sign-off notes as an estimate.
 
 | Target (specification) | Limit | Base | r2 | Status |
 |---|---|---|---|---|
