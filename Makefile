@@ -9,7 +9,7 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco eco-hold finish views test-model-check \
+  test-floorplan-check clock global-route route eco eco-hold eco-final finish views test-model-check \
   copy-views pin-table hold-census overview
 
 synth: $(BUILD_DIR)/synth.v
@@ -23,6 +23,7 @@ global-route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco-hold: $(BUILD_DIR)/eco_hold.odb
+eco-final: $(BUILD_DIR)/eco_final.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 hold-census: $(BUILD_DIR)/reports/hold_census.txt
 overview: $(BUILD_DIR)/overview.png

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/$design/setup.tcl
 
 read_views {slow fast}
-read_db $build_dir/eco_hold.odb
+read_db $build_dir/eco_final.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -20,7 +20,12 @@ puts "finish: database, DEF and netlist written"
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# The SPEF is read for each corner: read once, the fast corner is timed on
+# other parasitics. scan_en is held at 0 as in the functional mode.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set_case_analysis 0 [get_ports scan_en]
 report_timing_summary final
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner > $report_dir/final_skew_$corner.txt

@@ -118,8 +118,19 @@ $(BUILD_DIR)/eco_hold.hash: FORCE $(BUILD_DIR)/eco.spef
 $(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.hash
 	@$(RUN) eco_hold $(OPENROAD) -log $(LOG_DIR)/eco_hold.log flow/eco_hold.tcl
 
-$(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/eco_hold.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco_hold.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)
+$(BUILD_DIR)/eco_hold.spef: $(BUILD_DIR)/eco_hold.odb flow/extract.tcl
+	@REPORT_STAGE=eco_hold $(RUN) extract $(OPENROAD) -log $(LOG_DIR)/extract_eco_hold.log flow/extract.tcl
+
+# The SPEF carries its date, so the round hashes the database it was extracted from
+$(BUILD_DIR)/eco_final.hash: FORCE $(BUILD_DIR)/eco_hold.spef
+	@$(STAMP) $@ $(BUILD_DIR)/eco_hold.odb flow/extract.tcl flow/eco_final.tcl flow/eco_route.tcl \
+	  flow/$(DESIGN)/eco_setup.tcl flow/$(DESIGN)/eco_final_setup.tcl $(LIBRARY) $(SDC_FILES)
+
+$(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.hash
+	@$(RUN) eco_final $(OPENROAD) -log $(LOG_DIR)/eco_final.log flow/eco_final.tcl
+
+$(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/eco_final.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco_final.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@$(RUN) finish $(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
