@@ -10,7 +10,7 @@ include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
   test-floorplan-check clock global-route route eco eco-hold eco-final finish views test-model-check \
-  copy-views pin-table hold-census overview
+  copy-views pin-table hold-census overview scene-trial
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -69,6 +69,10 @@ copy-views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DI
 	@mkdir -p views/$(REV)
 	@cp $^ views/$(REV)/
 	@echo "copy-views: $(words $^) files to views/$(REV)"
+
+# Trial: func and shift as separate scenes on the final database
+scene-trial: $(BUILD_DIR)/final.odb
+	@$(RUN) scene_trial $(OPENROAD) -log $(LOG_DIR)/scene_trial.log flow/scene_trial.tcl
 
 # CI runs the flow through global placement with its checks
 ci-place: ci-checks

@@ -1,7 +1,8 @@
 # Scan shift simulation
 
-SCAN_DIR := build/scan
 SCAN_BUILD := $(if $(BUILD_DIR),$(BUILD_DIR),build/hje/base)
+# Each revision shifts in a folder of its own, so that both can run at once
+SCAN_DIR := $(SCAN_BUILD)/scan
 SCAN_NETLIST ?= $(shell if [ $(SCAN_BUILD)/final.v -nt $(SCAN_BUILD)/place.odb ]; \
   then echo $(SCAN_BUILD)/final.v; else echo $(SCAN_BUILD)/place.odb; fi)
 SCAN_JOBS ?= 4
