@@ -70,6 +70,16 @@ copy-views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DI
 	@cp $^ views/$(REV)/
 	@echo "copy-views: $(words $^) files to views/$(REV)"
 
+# Trial: the top of the clk tree planned around the macro row
+# It reads the placed database and writes tree_trial.odb beside the flow's
+# own clock.odb, with its trees at each corner and its hold cells sorted.
+.PHONY: tree-trial
+tree-trial: $(BUILD_DIR)/place.odb
+	@$(RUN) tree_trial $(OPENROAD) -log $(LOG_DIR)/tree_trial.log flow/tree_trial.tcl
+	@$(MAKE) --no-print-directory $(BUILD_DIR)/reports/tree_tree_trial.txt
+	@CENSUS_DB=$(BUILD_DIR)/tree_trial.odb CENSUS_REPORT=$(BUILD_DIR)/reports/hold_census_tree_trial.txt \
+	  $(RUN) hold_census_tree_trial $(OPENROAD) -log $(LOG_DIR)/hold_census_tree_trial.log flow/hold_census.tcl
+
 # Trial: func and shift as separate scenes on the final database
 scene-trial: $(BUILD_DIR)/final.odb
 	@$(RUN) scene_trial $(OPENROAD) -log $(LOG_DIR)/scene_trial.log flow/scene_trial.tcl
