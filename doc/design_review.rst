@@ -103,7 +103,10 @@ estimate fails by a margin that a change of plan recovers.
      - Run record *Both revisions with the macro clock taps*: no hold cell
        on the 72 muxed address nets, each macro on a clock buffer of its
        own tapped by arrival, 7 of 9 macros (base) and 8 of 9 (r2) early at
-       every corner, the latest +18.1 ps at SS (base stage 2 directory)
+       every corner, the latest +18.1 ps at SS (base stage 2 directory);
+       run record *Third ECO round, timed as sign-off times it*: stage 2
+       bank 1's hold at FF closed by four delay cells ahead of its address
+       muxes, none on the address nets
    * - R11
      - The cells were estimated at 5,400 um2, but 9,000 scan flip-flops alone
        take 3,300 um2, so the planned core would run near 60%.
@@ -112,7 +115,8 @@ estimate fails by a margin that a change of plan recovers.
        netlist at RTL freeze.
      - Run record *Both revisions with the macro clock taps*: 6,554 um2 of
        cells and taps routed in base (52.1%) and 6,621 um2 in r2 (57.9%),
-       with the hold cells cut from 588 to 526 um2 in base
+       with the hold cells cut from 588 to 526 um2 in base; the third ECO
+       round added 23 delay cells (1.4 um2) in base and 9 (0.5 um2) in r2
    * - R12
      - With the queue's 8:1 read mux in C0, the path took 886 of 909 ps before
        derates, and the read register that the latency assumed was missing
@@ -131,7 +135,9 @@ estimate fails by a margin that a change of plan recovers.
        corner.
      - Run record *Both revisions with the macro clock taps*: ``axi_clk``
        registers 9.9 ps (base) and 11.0 ps (r2) after the ``clk`` mean at
-       SS, and the r2 read-out crossing 1.3 ps short of setup at SS
+       SS, and the r2 read-out crossing 1.3 ps short of setup at SS; run
+       record *Third ECO round, timed as sign-off times it*: that crossing
+       sized to +6.4 ps at SS, signed off
    * - R14
      - The directory flipped MX puts its clock pin 44 um down channel 1,
        beyond the 60 ps clock-pin slew limit, and launches its read data

@@ -213,7 +213,8 @@ missing arc or a line that it cannot read, and ``make test-model-check``
 shows it failing on a model with one changed arc.
 
 The views in views/base and views/r2 were written by ``make views`` from
-the layouts that the flow built at ``04ebef8``, and committed with them.
+the layouts that the flow built at ``934a976`` (release 1.0), and committed
+with them.
 Sign-off's ``rebuilt`` check holds them equal to the views that ``make views``
 builds, so after a new layout you copy them with ``make copy-views`` (with
 ``REV=r2`` for the second revision).
@@ -223,20 +224,21 @@ Figures
 
 The figures below come from ``make views`` and, for the drop, from the
 whole sign-off run (``make signoff``, with ``REV=r2``), on the layouts that
-the flow built at ``04ebef8``, base on 8 threads and ``r2`` on 6. Insertion
+the flow built at ``934a976``, base on 8 threads and ``r2`` on 6, which both
+passed sign-off (runs 33 to 36). Insertion
 is the mean with the range over the clock pins in parentheses.
 
 ==========================================  =======================  =======================
 Figure                                      Base                     ``r2``
 ==========================================  =======================  =======================
-``clk`` insertion at SS                     240.5 (199.0 to 316.2)   253.7 (210.4 to 322.3)
-``clk`` insertion at TT                     182.1 (149.6 to 256.9)   191.6 (157.8 to 258.7)
-``clk`` insertion at FF                     150.0 (122.3 to 225.2)   157.4 (128.6 to 223.9)
+``clk`` insertion at SS                     240.5 (199.0 to 314.5)   253.7 (210.2 to 322.3)
+``clk`` insertion at TT                     182.1 (149.6 to 255.0)   191.6 (157.7 to 258.7)
+``clk`` insertion at FF                     150.0 (122.3 to 223.2)   157.4 (128.5 to 223.9)
 ``axi_clk`` insertion at SS                 272.0 (262.6 to 282.8)   285.7 (278.0 to 294.1)
 ``axi_clk`` insertion at TT                 200.1 (192.6 to 208.5)   210.5 (204.6 to 216.9)
 ``axi_clk`` insertion at FF                 158.4 (151.6 to 165.5)   166.8 (162.0 to 172.0)
-``axi_clk`` pin edge after ``clk``'s        -4.9 to +11.5            -11.7 to -1.3
-Clock to output, latest at SS               557.2 (``load_*``)       559.8 (``s_axi_*``)
+``axi_clk`` pin edge after ``clk``'s        -10.4 to +11.4           -11.7 to +6.4
+Clock to output, latest at SS               557.0 (``load_*``)       559.8 (``s_axi_*``)
 Clock to output, earliest at FF             196.5 (``scan_*``)       208.9 (``scan_*``)
 Early clock to output under the model's     up to 28.6 at SS         up to 29.2 at SS
 Static drop, worst rail (VSS)               0.62% (4.33 mV)          0.80% (5.63 mV)
@@ -246,9 +248,8 @@ Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,
 ==========================================  =======================  =======================
 
 Times are in ps. The clock to output of each interface at each corner is
-printed by ``make views``. Neither revision is signed off yet: the base
-layout misses hold at FF by 2.6 ps inside the block at 3 endpoints, and
-``r2`` misses setup at SS by 1.3 ps on the AXI read-out crossing, as the
-README says. The views describe the layouts as they stand. In ``r2`` the
-crossing's slack at SS leaves ``axi_clk`` a window that ends 1.3 ps before
-``clk``'s edge, so balance ``axi_clk`` slightly early there.
+printed by ``make views``. Both revisions are signed off. The row of the
+``axi_clk`` pin edge is the window, over every corner, in which the
+crossings between the two clocks inside the block keep their setup and hold
+slack: in ``r2`` ``axi_clk`` may reach the block's pin at most 6.4 ps after
+``clk``'s edge, so balance it slightly early there.

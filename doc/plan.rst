@@ -603,7 +603,11 @@ Release
 Release 1.0 of both revisions is made from one commit once both whole
 sign-off runs pass and ``signoff run --release`` passes for each. The layouts
 that the flow built at ``04ebef8`` came within 2.6 ps (base, hold at FF) and
-1.3 ps (``r2``, setup at SS) of that. Their release runs
-(``signoff run --release`` at ``0fbeb69``) read SIGNOFF FAIL with 29 checks
-passed and slack failed on each, so no release has been declared yet. The views of those
-layouts are committed in views/, and the README names the runs.
+1.3 ps (``r2``, setup at SS) of that, and their release runs at ``0fbeb69``
+failed on slack alone. A third ECO round, timed as sign-off times it, closed
+both (flow at ``934a976``). The whole runs with the record at ``d6f718c``
+read SIGNOFF PASS for both with every project check passing, and the
+release runs at ``0a06695`` read SIGNOFF PASS for both (30 checks passed on
+each): release 1.0 of ``hje-base`` and ``hje-r2`` is made from those
+layouts (run record *Release 1.0 of both revisions*). Their views are
+committed in views/, and the README names the runs.

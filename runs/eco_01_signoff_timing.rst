@@ -129,3 +129,16 @@ Hold, shift                as in func                  as in func
 The finishing stage's figures, now timed with the SPEF for each corner and
 ``scan_en`` held at 0, match sign-off's to 0.1 ps on both revisions. Both
 rows of the pending list were taken out.
+
+Whole sign-off of these layouts
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` for both revisions side by side at
+commit ``ab902ff`` (runs 30 and 31; -j 8 for base, -j 6 for r2) read
+SIGNOFF PASS for ``hje-base`` and ``hje-r2``, 29 checks passed on each, with
+the same slack figures as above. Both make targets still failed: the
+project's scan shift check of both revisions built its Verilator model in
+the one folder build/scan/shift at the same time, and the C++ compiler was
+killed there, so neither chain simulation ran. Each revision now shifts in
+a folder of its own (build/hje/REV/scan), and the runs of record (run record
+*Release 1.0 of both revisions*) passed it.

@@ -35,6 +35,16 @@ Run    Record                        Stage reached    WNS (ps)   TNS (ps)       
 25     clock_02_macro_taps           clock tree       -19.0      -65.4            +4.4     not run   none   6,460
 26     release_01_taps               sign-off         +11.4      0                -2.6     0         0      6,554
 27     release_01_taps, r2           sign-off         -1.3       -2.0             +0.8     0         0      6,621
+28     eco_01_signoff_timing         sign-off timing  +10.1      0                +3.1     0         none   6,555
+29     eco_01_signoff_timing, r2     sign-off timing  +6.4       0                +3.0     0         none   6,622
+30     eco_01_signoff_timing, whole  sign-off         +10.1      0                +3.1     0         0      6,555
+31     eco_01_signoff_timing, r2     sign-off         +6.4       0                +3.0     0         0      6,622
+32     scene_01_modes_trial          reports only     none       none             none     none      none   none
+33     release_02_signed_off         sign-off         +10.1      0                +3.1     0         0      6,555
+34     release_02_signed_off, r2     sign-off         +6.4       0                +3.0     0         0      6,622
+35     release_02_signed_off, rel.   release          +10.1      0                +3.1     0         0      6,555
+36     release_02_signed_off, r2     release          +6.4       0                +3.0     0         0      6,622
+37     clock_03_planned_trunk_trial  clock tree       -18.0      -69.4            +3.6     not run   none   6,487
 =====  ============================  ===============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -60,3 +70,16 @@ Run 25 is the clock stage of the macro taps on 8 threads, timed as run 10
 is. Runs 26 and 27 are the whole sign-off of both revisions with the macro
 taps, base on 8 threads and r2 on 6, from one commit of the flow; hold is
 the worst of the three corners there, as in runs 13 to 15.
+
+Runs 28 and 29 are the third ECO round on both revisions (base on 8
+threads, r2 on 6) with sign-off's slack check alone on the result, and runs
+30 and 31 the whole sign-off of those layouts, which passed while the
+project's scan shift check of both failed in one shared folder (fixed
+before runs 33 and 34). Run 32 times run 30's layout with the two modes as
+separate scenes and changes nothing. Runs 33 and 34 are the whole sign-off
+with the project's checks and the record, and runs 35 and 36 the release
+runs of the same layouts, each from one commit of the flow. From run 28 on,
+the flow's own figures are timed with the SPEF read for each corner and
+``scan_en`` held at 0, and they matched sign-off's to 0.1 ps. Run 37 is a
+clock stage trial on 4 threads, timed as run 25 is.
+

@@ -12,31 +12,32 @@ times it flat and no flat-timing script across a hierarchy is needed.
 
 ![Base layout by unit](doc/images/hje_overview.png)
 
-The picture shows the base revision's final layout (flow at `04ebef8`, `make
+The picture shows the base revision's final layout (flow at `934a976`, `make
 overview`) without its wiring: the nine macros in a row on the south edge,
 one group per stage from west to east, the cells coloured by unit, and the
 pins on the die edge. The routed pictures of both revisions are
 doc/images/hje_base.png and doc/images/hje_r2.png.
 
-Both revisions are built from one commit of the flow and one synthesized
-netlist, and neither is signed off yet. The whole sign-off runs
-(`make signoff SIGNOFF_FLAGS=--record`, with `REV=r2` for the second
-revision) on the layouts that the flow built at commit `04ebef8` read
-SIGNOFF OPEN for `hje-base`, 28 checks passed and slack open on the pending
-list (hold at FF, -2.6 ps at 3 of 19,979 endpoints), and SIGNOFF FAIL for
-`hje-r2`, 28 checks passed and slack failed (setup at SS, -1.3 ps at 2
-endpoints, now on the pending list too). Every other check passed on both,
-and so did the project's own checks. The remaining misses and their causes
-are in signoff/pending and under Closed and open below.
+Both revisions are signed off and released (release 1.0), built from one
+commit of the flow (`934a976`) and one synthesized netlist. The whole
+sign-off runs with the project's checks and the record (`make signoff
+SIGNOFF_FLAGS=--record`, with `REV=r2` for the second revision, at commit
+`d6f718c`, runs 33 and 34 in runs/runs.rst) read SIGNOFF PASS for
+`hje-base` and for `hje-r2`, 29 checks passed on each with an empty pending
+list, and every project check passed on both. The release runs (`signoff run
+signoff/hje.toml --release`, with `-D rev=r2`, at commit `0a06695`, which
+adds that record, runs 35 and 36) read SIGNOFF PASS for both, 30 checks
+passed on each.
 
 ## Targets and results
 
-The figures come from those two runs (`signoff run signoff/hje.toml -D
+The figures come from runs 33 and 34 (`signoff run signoff/hje.toml -D
 rev=REV --record` inside `make signoff`, with -j 8 for base and -j 6 for r2,
-flow at `04ebef8`, base on 8 threads and r2 on 6, run records *Both
-revisions with the macro clock taps* and *Macro clock taps and delay cells
-for hold*), unless a row names another source. Both runs' main figures are
-in runs/signoff.csv. The SRAM timing rests on the macros' typical-only view,
+on the layouts that the flow built at `934a976`, base on 8 threads and r2
+on 6; run records *Third ECO round, timed as sign-off times it* and
+*Release 1.0 of both revisions*), unless a row names another source; the
+release runs gave the same figures. Both runs' main figures are in
+runs/signoff.csv. The SRAM timing rests on the macros' typical-only view,
 which sign-off notes as an estimate.
 
 | Target (specification) | Limit | Base | r2 | Status |
@@ -44,13 +45,13 @@ which sign-off notes as an estimate.
 | Throughput, one match a stage | 1.1 G tuples/s | 1.100 G tuples/s (test=workload) | 1.100 G tuples/s | met |
 | Latency, single matches, no backpressure | 21 cycles | 17 cycles (test=workload) | 17 cycles | met |
 | Random table, 512 keys in 512 buckets | reported only | 0.646 tuples a cycle (test=random) | 0.646 | reported |
-| Setup, 909 ps and 1,818 ps, 5% OCV, 27 ps uncertainty | 0 ps | +11.4 ps SS, +165.3 ps TT, +230.3 ps FF | -1.3 ps SS (2 endpoints, axi_clk to clk), +152.9 ps TT, +220.2 ps FF | base met, r2 open |
-| Hold, 8 ps uncertainty | 0 ps | +7.9 ps SS, +6.9 ps TT, -2.6 ps FF (3 endpoints) | +8.7 ps SS, +6.0 ps TT, +0.8 ps FF | base open, r2 met |
+| Setup, 909 ps and 1,818 ps, 5% OCV, 27 ps uncertainty | 0 ps | +10.1 ps SS, +49.3 ps TT, +66.8 ps FF | +6.4 ps SS, +56.9 ps TT, +74.5 ps FF | met |
+| Hold, 8 ps uncertainty | 0 ps | +7.8 ps SS, +6.9 ps TT, +3.1 ps FF | +8.7 ps SS, +6.0 ps TT, +3.0 ps FF | met |
 | Shift mode (10 ns) | 0 ps | setup +8.79 ns, hold as in func | setup +8.79 ns, hold as in func | met |
 | Port budgets (probe and result 360 ps, load 500 ps, AXI 910 ps, resets 250 ps) | met in both modes | every port path met | met | met |
-| Port registers near the mean clock arrival | 45.5 ps (clk), 90.9 ps (axi_clk) | 38.1 ps (clk), 4.2 ps (axi_clk) at SS | 26.7 ps, 2.0 ps | met |
-| Register clock-pin slew at TT | 60 ps | 37.7 ps | 30.3 ps | met |
-| Macros tapped early (finding R10) | about 20 ps early, never late | 7 of 9 early at every corner, stage 2 bank 1 and directory up to +18.1 ps late | 8 of 9 early, stage 2 directory +5.7 ps at SS | partly met |
+| Port registers near the mean clock arrival | 45.5 ps (clk), 90.9 ps (axi_clk) | 38.1 ps (clk), 4.2 ps (axi_clk) at SS, worst 39.3 ps (clk, FF) | 26.7 ps, 2.0 ps at SS, worst 26.7 ps (clk, SS) and 2.1 ps (axi_clk, FF) | met |
+| Register clock-pin slew at TT | 60 ps | 37.2 ps | 30.3 ps | met |
+| Macros tapped early (finding R10) | about 20 ps early, never late | 7 of 9 early at every corner, stage 2 bank 1 and directory up to +18.2 ps late (`make finish` tree report) | 8 of 9 early, stage 2 directory +6.2 ps at SS | partly met |
 | Signal slew, capacitance, port buffers | Liberty limits | 0 over, every port buffered | 0 over | met |
 | Static IR drop | 3% per rail | 0.62% (4.33 mV, VSS) | 0.80% (5.63 mV, VSS) | met |
 | Power, workload at TT | reported | 75.8 mW | 75.9 mW | reported |
@@ -60,9 +61,9 @@ which sign-off notes as an estimate.
 | Outline | about 2.5:1 at 51% (r2: 56%) | 211.90 x 84.24 um core (2.52:1), 52.1% routed (project check) | 211.90 x 78.84 um rows, 57.9% routed (project check) | met (within 2 points) |
 | Band above the macros in r2 | 65% (plan) | - | 63.1% (project check) | met |
 | Pins of r2 | west, south and east unmoved, north x kept | 553 pins as planned (`make signoff`) | 553 pins as in the base plan (`make signoff`) | met |
-| SLVT share | 28% of cells | 6.49% of 36,426 cells (project check) | 6.45% of 37,080 cells | met |
-| Cells | at most 60,000 (planned about 30,000 at the first synthesis; first estimate 48,000) | 29,317 after synthesis at `QUEUE_DEPTH` 8, 36,426 routed with 4,120 taps | 37,080 with 4,000 taps | met |
-| Hold and delay cells | reported (plan) | 5,369, 525.9 um2 (8,170 and 588.4 um2 before) | 5,975, 592.4 um2 | reported |
+| SLVT share | 28% of cells | 6.49% of 36,449 cells (project check) | 6.45% of 37,089 cells | met |
+| Cells | at most 60,000 (planned about 30,000 at the first synthesis; first estimate 48,000) | 29,317 after synthesis at `QUEUE_DEPTH` 8, 36,449 routed with 4,120 taps | 37,089 with 4,000 taps | met |
+| Hold and delay cells | reported (plan) | 5,392, 527.3 um2 (`make hold-census`; 8,170 and 588.4 um2 before the delay cells) | 5,984, 593.0 um2 | reported |
 | Mutants | 85% of 30, 70% of 20 control | 100% and 100% | 100% and 100% | met |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.3% branches | the same | met |
 | Equivalence, RTL match, gate simulation | proved or passed | passed | passed | met |
@@ -93,40 +94,41 @@ engine plan*), the review table (*Design review*), the reference model and
 its vectors, the RTL, frozen at `64569f6`, the self-checking testbench with
 its eleven runs, mutants and coverage, constraints by mode, the flow from
 synthesis to GDS for both revisions from one netlist (SHA-256 `27c3a99c...`
-of build/hje/REV/synth.v in both), with its two ECO rounds, the hand-off
+of build/hje/REV/synth.v in both), with its three ECO rounds, the hand-off
 views and their model check, scan chains stitched by location and shifted in
 simulation, and the project's own checks, each shown failing on its bad
-input. The macros now hang on clock buffers of their own, tapped by arrival,
-and hold repair uses the kit's delay cells, which cut the hold cells of the
-base layout from 8,170 (588 um2) to 5,369 (526 um2) and closed the r2
-utilization miss (58.2% to 57.9%). CI (`make ci`, 12 steps) passed in a
-clean clone with an empty HOME at `b938bbe` (38 minutes beside the layout
-runs) and again at `40d6704` (23 minutes beside the sign-off runs); the
-later commits change only documents, records, views and the pending list.
+input. The macros hang on clock buffers of their own, tapped by arrival, and
+hold repair uses the kit's delay cells. The last two misses (base hold at FF
+-2.6 ps, r2 setup at SS -1.3 ps) came from the flow's ECO rounds reading
+their SPEF once in a session with both corners, which times the fast corner
+on other parasitics; a third round, timed as sign-off times it, closed both
+(run record *Third ECO round, timed as sign-off times it*), and the pending
+list is empty. CI (`make ci`, 12 steps) passed in a clean clone with an empty
+HOME at `40d6704`, and again at `CIHEAD` (CITIME); the later commits
+change only documents and records.
 
-Open:
+Open (none of them keeps a check from passing):
 
-- Base hold at FF: -2.6 ps at 3 endpoints (signoff/pending), of which one is
-  a macro input (stage 2 bank 1, -0.1 ps). The second ECO round read them
-  met on the flow's own extraction. Stage 2 bank 1 and the stage 2 directory
-  still come up to 18 ps after their launching registers, because no trunk
-  in the window passes within 30 um of them.
-- r2 setup at SS: -1.3 ps at 2 endpoints on the AXI read-out crossing from
-  `axi_clk` to `clk` (signoff/pending), where `axi_clk` reaches its
-  registers 11.0 ps after `clk`'s mean. The ECO's sizing read +5.2 ps.
-- Both remaining misses need an ECO round timed on sign-off's own
-  parasitics, which has not been run. Neither revision is signed off, and
-  `signoff run --release` reads SIGNOFF FAIL on both for those misses
-  alone (`signoff run signoff/hje.toml --release`, with `-D rev=r2`, at
-  `0fbeb69`: 29 passed and slack failed on each).
+- Stage 2 bank 1 and the stage 2 directory are clocked up to 18 ps after
+  their launching registers in the base layout, since no trunk in the
+  window passes within 30 um of them (finding R10 asks for about 20 ps
+  early, never late). Hold at their inputs is met.
 - The scan links hold four fifths of the hold cells' area. Restitching the
   chains along the clock tree cut their hold cells at the clock stage from
   3,665 to 75 (run record *Scan chains restitched along the clock tree*),
-  but it is not yet in the flow.
-- The flow still times `func` and `shift` in one view, and the installed
-  OpenROAD's `define_scene -mode` was not tried. A clock tree planned around
-  the macro row was not tried either, and `clk` insertion stays at 269 ps at
-  SS, 30% of the period.
+  but it is not in the flow: it changes the clock stage and would rebuild
+  both layouts.
+- The flow's first two ECO rounds still read their SPEF once with both
+  corners loaded; the third round and the finishing stage read it for each
+  corner. The flow times `func` and `shift` in one view, since the installed
+  OpenROAD, as tried, gave no functional paths with both modes defined (run
+  record *Functional and shift modes as separate scenes (trial)*).
+- `clk` insertion stays at about 270 ps at SS, 30% of the period. A trunk
+  planned above the macro row with a tap for each of eight columns gave
+  301 ps, twice the spread of register arrivals and 8% more hold cells at
+  the clock stage, and was not kept (run record *A clk tree planned around
+  the macro row (trial)*). Recovery of area by downsizing after routing
+  was not tried.
 - The views have one SPEF, since the ASAP7 platform's extraction rules hold a
   single RC corner, so it serves both the slow and the fast corner, as in
   sign-off. The timing models give the late clock to output only, up to
@@ -155,15 +157,17 @@ simulation and `signoff run --early` on the placed database. On 4 cores it
 takes about 16 minutes.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `global-place`,
-`place`, `clock`, `global-route`, `route`, `eco`, `eco-hold` and `finish`,
-for the base outline, or with `REV=r2` for the second revision. Each saves
+`place`, `clock`, `global-route`, `route`, `eco`, `eco-hold`, `eco-final`
+and `finish`, for the base outline, or with `REV=r2` for the second revision. Each saves
 its database under build/hje/REV/ and runs again only when the content of its
 inputs changes. `make signoff` (with `REV=r2` for the second revision)
 rebuilds to GDS and the views, runs the project's own checks on the final
 database and netlist, and then the whole sign-off; `SIGNOFF_FLAGS=--record`
 adds the run to runs/signoff.csv. On 8 threads the base flow takes about
-three hours to GDS, of which detailed routing is about an hour and the two
-ECO rounds about 80 minutes. The views and their model check take about 13
+four and a half hours to GDS, of which detailed routing is about an hour
+and the three ECO rounds about two and a half hours (71 and 61 minutes
+for the first two in the base build at `04ebef8`, 36 for the third at
+`934a976`). The views and their model check take about 13
 minutes on 4 threads, and the whole sign-off run about 20 minutes more.
 
 `make views` (with `REV=r2` for the second revision) reads the finished
@@ -183,4 +187,5 @@ Reports without a stage: `make hold-census` sorts the final database's hold
 and delay cells by the endpoints they serve, `make overview` draws the
 picture above from the final database, and `make restitch-trial` rebuilds
 the clock stage with the scan chains restitched along the trees, beside the
-flow's own clock stage.
+flow's own clock stage, and `make scene-trial` times the final database with
+`func` and `shift` as separate scenes.
