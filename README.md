@@ -104,7 +104,7 @@ their SPEF once in a session with both corners, which times the fast corner
 on other parasitics; a third round, timed as sign-off times it, closed both
 (run record *Third ECO round, timed as sign-off times it*), and the pending
 list is empty. CI (`make ci`, 12 steps) passed in a clean clone with an empty
-HOME at `40d6704`, and again at `CIHEAD` (CITIME); the later commits
+HOME at `40d6704`, and again at `1615ce6` (16 minutes); the later commits
 change only documents and records.
 
 Open (none of them keeps a check from passing):
