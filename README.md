@@ -187,5 +187,6 @@ Reports without a stage: `make hold-census` sorts the final database's hold
 and delay cells by the endpoints they serve, `make overview` draws the
 picture above from the final database, and `make restitch-trial` rebuilds
 the clock stage with the scan chains restitched along the trees, beside the
-flow's own clock stage, and `make scene-trial` times the final database with
-`func` and `shift` as separate scenes.
+flow's own clock stage, `make tree-trial` rebuilds it with the top of the
+`clk` tree planned above the macro row, and `make scene-trial` times the
+final database with `func` and `shift` as separate scenes.
