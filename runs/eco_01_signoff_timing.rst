@@ -60,7 +60,7 @@ a macro address pin counts once.)
 The round
 ---------
 
-``flow/eco_final.tcl``, with the helpers of ``flow/eco_route.tcl`` and the
+``flow/eco_final.tcl``, with the procedures of ``flow/eco_route.tcl`` and the
 margins of ``flow/hje/eco_final_setup.tcl``, runs after the second round and
 before the finishing stage (``make eco-final``). It reads the second round's
 database and its extraction (``eco_hold.spef``) for each corner, holds
