@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/$design/setup.tcl
 source flow/scan.tcl
 source flow/repair.tcl
+source flow/scan_restitch.tcl
 
 load_stage $build_dir/place.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +22,18 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_timing_summary tree
+
+# Restitch the scan chains along the built trees
+# The chains were stitched by location at global placement, before any tree,
+# so most links joined flops on different leaves, paid the derates on the
+# tree below their common net, and held 3,665 of the 4,338 hold cells. Each
+# chain keeps its flops and ports and is walked down the tree, nearest branch
+# first (run record *Scan chains restitched along the clock tree*, ordering
+# C). It comes ahead of setup repair, which then sizes the new links' drivers
+# with the rest.
+restitch_scan_chains $scan_chains $report_dir/scan_chains_clock.txt
+estimate_parasitics -placement
+report_timing_summary restitched
 
 # Repair setup at SS
 repair_design
