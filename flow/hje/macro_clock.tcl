@@ -113,13 +113,16 @@ proc tap_error {lead} {
   expr {$lead < 0 ? $macro_lead_ps + 3 * -$lead : abs($lead - $macro_lead_ps)}
 }
 
-proc pick_trunk {target x y residual {skip ""}} {
+proc pick_trunk {target x y residual {skip {}}} {
   global trunks corners macro_lead_ps macro_window_ps macro_reach tapped buffer_delay buffer_slope
   set best ""
   set best_score 1e12
+  set best_error 1e12
+  set best_distance 0
+  set best_point {}
   foreach trunk $trunks {
     lassign $trunk net points
-    if {$net eq $skip || ([dict exists $tapped $net] && [dict get $tapped $net] >= 2)} continue
+    if {$net in $skip || ([dict exists $tapped $net] && [dict get $tapped $net] >= 2)} continue
     if {![regexp {^clknet_([2-9]|\d\d)_} [$net getName]]} continue
     foreach point $points {
       lassign $point point_x point_y arrival
@@ -141,12 +144,18 @@ proc pick_trunk {target x y residual {skip ""}} {
       if {$score < $best_score} {
         set best $net
         set best_score $score
+        set best_error $error
         set best_distance $distance
         set best_point $point
       }
     }
   }
-  return [list $best [expr {$best_score < 1e9}] [ord::dbu_to_microns [expr {int($best_distance)}]] $best_point]
+  # A retap stays within reach
+  if {[llength $skip] && $best_score >= 1e15} {
+    return [list "" 0 0.0 {} 1e12]
+  }
+  return [list $best [expr {$best_score < 1e9}] [ord::dbu_to_microns [expr {int($best_distance)}]] $best_point \
+    $best_error]
 }
 
 proc macro_arrival {name} {
@@ -196,9 +205,19 @@ foreach entry $macro_clocks {
 }
 
 # Retap the macros that miss the window, with their measured buffer delay
-# Each macro ends on the best tap that it was measured on.
+# Each macro ends on the best tap that it was measured on. A trunk is tried
+# once for each macro: with the measured delay carried from one tap to the
+# next, a macro that misses everywhere in reach swapped between two trunks
+# every round. A macro stops moving when no untried trunk is predicted to do
+# better than its best measured tap, so the search ends once every macro has
+# stopped, and the rounds only bound it.
 set best_taps [dict create]
-for {set round 1} {$round <= 4} {incr round} {
+set tried [dict create]
+set settled [dict create]
+dict for {name entry} $macro_buffers {
+  dict set tried $name [list [[[lindex $entry 0] findITerm A] getNet]]
+}
+for {set round 1} {$round <= 8} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set moved 0
@@ -228,10 +247,19 @@ for {set round 1} {$round <= 4} {incr round} {
     if {![dict exists $best_taps $name] || $score < [lindex [dict get $best_taps $name] 0]} {
       dict set best_taps $name [list $score $trunk $point]
     }
-    if {!$miss} continue
+    if {!$miss || [dict exists $settled $name]} continue
     dict incr tapped $trunk -1
-    lassign [pick_trunk $target $x $y $residual $trunk] next in_window distance point
+    lassign [pick_trunk $target $x $y $residual [dict get $tried $name]] next in_window distance next_point predicted
     dict incr tapped $trunk
+    set best_score [lindex [dict get $best_taps $name] 0]
+    if {$next eq "" || $predicted >= $best_score} {
+      dict set settled $name 1
+      puts [format "clock: round %d, %s stays, best measured error %.1f ps%s" $round $name $best_score \
+        [expr {$next eq "" ? ", no untried trunk in reach" : [format ", next trunk %s predicted %.1f ps" [$next getName] $predicted]}]]
+      continue
+    }
+    set point $next_point
+    dict lappend tried $name $next
     tap_macro $name $buffer $next $point
     dict set macro_buffers $name [list $buffer $x $y $point]
     incr moved
