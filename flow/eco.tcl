@@ -23,7 +23,12 @@ foreach inst [$block getInsts] {
 # addDirtyNet) until it has run once in the session. On the routed nets it
 # only loads their state, in seconds.
 global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
-read_spef $build_dir/route.spef
+# Each corner reads the parasitics for itself: read once with two corners
+# loaded, the fast corner was timed on other parasitics (run record *Third
+# ECO round, timed as sign-off times it*).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
 report_timing_summary eco_before
 
 # Size cells on failing setup paths in the functional mode

@@ -45,7 +45,12 @@ foreach inst [$block getInsts] {
 # (checkConnectivity) and stopped. The resizer needs the global router to
 # have run in the session.
 global_route -congestion_report_file $report_dir/congestion_eco_hold_start.rpt
-read_spef $build_dir/eco.spef
+# Each corner reads the parasitics for itself: read once with two corners
+# loaded, the fast corner was timed on other parasitics (run record *Third
+# ECO round, timed as sign-off times it*).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
 report_timing_summary eco_hold_before
 
 # Size cells on failing setup paths in the functional mode
