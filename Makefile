@@ -9,7 +9,7 @@ QUEUE_DEPTH ?=
 include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
-  test-floorplan-check clock global-route route eco eco-hold eco-final finish views test-model-check \
+  test-floorplan-check clock global-route route eco eco-hold eco-final recover finish views test-model-check \
   copy-views pin-table hold-census overview scene-trial
 
 synth: $(BUILD_DIR)/synth.v
@@ -24,6 +24,7 @@ route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco-hold: $(BUILD_DIR)/eco_hold.odb
 eco-final: $(BUILD_DIR)/eco_final.odb
+recover: $(BUILD_DIR)/recover.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 hold-census: $(BUILD_DIR)/reports/hold_census.txt
 overview: $(BUILD_DIR)/overview.png
@@ -103,21 +104,6 @@ test-floorplan-check: $(BUILD_DIR)/place.odb
 	@grep -E '^check: FAIL' $(BUILD_DIR)/tests/pin_in_band.log
 	@grep -q '^check: FAIL r2_band_clear' $(BUILD_DIR)/tests/pin_in_band.log \
 	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
-
-# Rebuild the clock stage with the chains restitched along the trees
-# The trial writes restitch.odb beside clock.odb and reports both. It has no
-# rule back to the stages, so it never starts one: build place.odb and
-# clock.odb first. Shift its chains with make scan-shift and SCAN_NETLIST set
-# to restitch.odb.
-.PHONY: restitch-trial
-restitch-trial:
-	@$(RUN) restitch $(OPENROAD) -log $(LOG_DIR)/restitch.log flow/scan_restitch_trial.tcl
-	@for stage in clock restitch; do \
-	  CENSUS_DB=$(BUILD_DIR)/$$stage.odb CENSUS_REPORT=$(BUILD_DIR)/reports/hold_census_$$stage.txt \
-	    $(RUN) hold_census_$$stage $(OPENROAD) -log $(LOG_DIR)/hold_census_$$stage.log flow/hold_census.tcl || exit 1; \
-	  SCAN_DB=$(BUILD_DIR)/$$stage.odb $(RUN) scan_links_$$stage \
-	    $(OPENROAD) -log $(LOG_DIR)/scan_links_$$stage.log flow/scan_links.tcl || exit 1; \
-	done
 
 # Project checks beside sign-off
 include scripts/checks.mk

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/$design/setup.tcl
 
 read_views {slow fast}
-read_db $build_dir/eco_final.odb
+read_db $build_dir/recover.odb
 set ::clock_tree_built 1
 read_constraints
 

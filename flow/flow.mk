@@ -67,7 +67,7 @@ $(BUILD_DIR)/reports/ir.txt: $(BUILD_DIR)/ir.hash
 
 $(BUILD_DIR)/clock.hash: FORCE $(BUILD_DIR)/place.odb
 	@$(STAMP) $@ $(BUILD_DIR)/place.odb flow/clock.tcl flow/repair.tcl flow/scan.tcl \
-	  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/macro_clock.tcl $(LIBRARY) $(SDC_FILES)
+	  flow/scan_restitch.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/macro_clock.tcl $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/clock.odb: $(BUILD_DIR)/clock.hash
 	@$(RUN) clock $(OPENROAD) -log $(LOG_DIR)/clock.log flow/clock.tcl
@@ -129,8 +129,15 @@ $(BUILD_DIR)/eco_final.hash: FORCE $(BUILD_DIR)/eco_hold.spef
 $(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.hash
 	@$(RUN) eco_final $(OPENROAD) -log $(LOG_DIR)/eco_final.log flow/eco_final.tcl
 
-$(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/eco_final.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco_final.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)
+# Power recovery on the closed database: threshold moves need no new route
+$(BUILD_DIR)/recover.hash: FORCE $(BUILD_DIR)/eco_final.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco_final.odb flow/recover.tcl $(LIBRARY) $(SDC_FILES)
+
+$(BUILD_DIR)/recover.odb: $(BUILD_DIR)/recover.hash
+	@$(RUN) recover $(OPENROAD) -log $(LOG_DIR)/recover.log flow/recover.tcl
+
+$(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/recover.odb
+	@$(STAMP) $@ $(BUILD_DIR)/recover.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.hash
 	@$(RUN) finish $(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
