@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full engine at 909 ps. Setup and hold
-are at SS with ideal clocks. Area is the standard-cell area with taps and
-without macros.
+Each row is one run of the flow on the full engine at 909 ps. Setup is at
+SS. Runs 1 to 9 time ideal clocks and later runs the built trees, so the
+clock and the parasitics behind each row are those that the notes below the
+table name for it, and so is the corner of its hold figure. Area is the
+standard-cell area with taps and without macros.
 
 =====  ============================  ===============  =========  ===============  =======  ========  =====  =========
 Run    Record                        Stage reached    WNS (ps)   TNS (ps)         Hold     Overflow  DRC    Area
