@@ -133,8 +133,17 @@ $(BUILD_DIR)/eco_final.odb: $(BUILD_DIR)/eco_final.hash
 $(BUILD_DIR)/recover.hash: FORCE $(BUILD_DIR)/eco_final.odb
 	@$(STAMP) $@ $(BUILD_DIR)/eco_final.odb flow/recover.tcl $(LIBRARY) $(SDC_FILES)
 
+# One session lists the moves, and each later one makes them less those put
+# back, until one puts none back and writes the database
+RECOVER_ROUNDS := 1 2 3 4 5 6 7 8 9 10 11 12
 $(BUILD_DIR)/recover.odb: $(BUILD_DIR)/recover.hash
-	@$(RUN) recover $(OPENROAD) -log $(LOG_DIR)/recover.log flow/recover.tcl
+	@rm -f $@
+	@RECOVER_STEP=select $(RUN) recover_select $(OPENROAD) -log $(LOG_DIR)/recover_select.log flow/recover.tcl
+	@for round in $(RECOVER_ROUNDS); do \
+	  RECOVER_STEP=apply RECOVER_ROUND=$$round $(RUN) recover_apply \
+	    $(OPENROAD) -log $(LOG_DIR)/recover_apply_$$round.log flow/recover.tcl || exit 1; \
+	  if [ -f $@ ]; then exit 0; fi; \
+	done; echo "recover: cells still put back after $(words $(RECOVER_ROUNDS)) rounds"; exit 1
 
 $(BUILD_DIR)/final.hash: FORCE $(BUILD_DIR)/recover.odb
 	@$(STAMP) $@ $(BUILD_DIR)/recover.odb flow/finish.tcl flow/stream.py flow/layout_image.py $(LIBRARY) $(SDC_FILES)

@@ -9,6 +9,15 @@
 # and pins in every flavour, so no wire changes and the database needs no new
 # route. Moves that take a path under the margins are put back.
 #
+# It runs in steps, each in a session of its own (RECOVER_STEP): 'select'
+# extracts the closed database and lists the moves; each 'apply' makes the
+# listed moves, less those put back, on a fresh copy of the closed database
+# before anything is timed, then times it and puts back every moved cell on
+# a path under a margin or at a slew or capacitance limit, until an apply
+# puts none back and writes recover.odb. A swap in a session that had timed
+# the design stopped the timer (signal 11 and signal 6 in its graph), while
+# the same swaps made before the first timing ran clean.
+#
 # Two other ways were tried on the globally routed database and not kept
 # (run record *Scan restitching and power recovery, release 1.1*): with
 # scan_en held at 0 by case analysis, 'repair_timing -recover_power' stopped on
@@ -21,6 +30,7 @@
 source flow/common.tcl
 source flow/$design/setup.tcl
 
+set step $::env(RECOVER_STEP)
 read_views {slow fast}
 read_db $build_dir/eco_final.odb
 set ::clock_tree_built 1
@@ -32,21 +42,16 @@ set block [ord::get_db_block]
 set recover_setup_margin_ps 5
 set recover_hold_margin_ps 3
 set recover_room_ps 15
-set recover_passes 2
+set moves_file $build_dir/recover_moves.txt
+set kept_file $build_dir/recover_kept.txt
+set spef_file $build_dir/recover_input.spef
 
-# Extract once and read the parasitics for each corner
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/recover_input.spef
 proc read_parasitics {} {
-  global build_dir
+  global spef_file
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/recover_input.spef
+    read_spef -corner $corner $spef_file
   }
 }
-read_parasitics
-set_case_analysis 0 [get_ports scan_en]
-report_timing_summary recover_before
 
 # Leakage of the standard cells at one corner, in mW
 # The macros' leakage is fixed by their view, so it is left out.
@@ -66,8 +71,6 @@ proc leakage_power {corner} {
   }
   return $total
 }
-set leakage_before [dict create slow [leakage_power slow] fast [leakage_power fast]]
-
 # Cells that the flow bars stay barred
 proc barred {name} {
   foreach pattern $::dont_use {
@@ -79,8 +82,11 @@ proc barred {name} {
 }
 
 # The next higher threshold of the same cell, or none
+# The kit's FF view of some cells has arcs that its SS view lacks (STA-1111 on
+# reading them): moved to such a cell, the timer's graph kept the old arcs and
+# the session stopped, so those cells keep their flavour.
 proc higher_threshold {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt] || [regexp {^(XOR|XNOR|HA|FA|MAJ)} $base]} {
     return ""
   }
   set next ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
@@ -119,9 +125,6 @@ proc clock_network_insts {ports} {
   }
   return $found
 }
-set clock_insts [clock_network_insts {clk axi_clk}]
-puts "recover: [dict size $clock_insts] cells in the clock network keep their flavour"
-
 # Cells that keep their flavour
 # Registers, clock gates, the clock trees, hold and delay cells, tie cells and
 # the drivers of macro pins stay as they are.
@@ -166,24 +169,6 @@ proc output_slack {inst} {
   return $slack
 }
 
-# Cells of a path and the cells that load its nets
-proc path_insts {path_end} {
-  set names {}
-  foreach pin [[$path_end path] pins] {
-    if {[regsub {/[^/]+$} [get_full_name $pin] "" name]} {
-      lappend names $name
-    }
-    foreach net [get_nets -quiet -of_objects $pin] {
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[regsub {/[^/]+$} [get_full_name $load] "" name]} {
-          lappend names $name
-        }
-      }
-    }
-  }
-  lsort -unique $names
-}
-
 # Instances on the pins over a slew or capacitance limit, and their drivers
 proc limit_insts {} {
   global report_dir
@@ -207,85 +192,124 @@ proc limit_insts {} {
   lsort -unique $names
 }
 
-# Endpoints already under a margin are left as they are
-set setup_before [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $recover_setup_margin_ps]]
-set hold_before [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $recover_hold_margin_ps]]
-set limits_before [llength [limit_insts]]
-puts "recover: before, $setup_before setup endpoints under $recover_setup_margin_ps ps, $hold_before hold endpoints under $recover_hold_margin_ps ps, $limits_before cells at a slew or capacitance limit"
 
-# Move every cell with room, then put back the moved cells on any path that
-# fell under a margin, or at a limit, until none is left
-# Each pass takes one step a cell, and a cell put back stays.
-set kept_out [dict create]
-set moves [dict create]
-for {set pass 1} {$pass <= $recover_passes} {incr pass} {
-  set changed [dict create]
+if {$step eq "select"} {
+  # Extract once, list the moves and note the figures before
+  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_parasitics
+  set_case_analysis 0 [get_ports scan_en]
+  report_timing_summary recover_before
+  set clock_insts [clock_network_insts {clk axi_clk}]
+  puts "recover: [dict size $clock_insts] cells in the clock network keep their flavour"
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set limits [llength [limit_insts]]
+  set channel [open $moves_file w]
+  puts $channel "# before: setup $setup hold $hold limits $limits leakage_slow [leakage_power slow] leakage_fast [leakage_power fast]"
+  set count 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $kept_out $name] || ![recover_candidate $inst]} continue
+    if {![recover_candidate $inst]} continue
     set slack [output_slack $inst]
     if {$slack eq "" || $slack < $recover_setup_margin_ps + $recover_room_ps} continue
     set master [[$inst getMaster] getName]
-    if {[higher_threshold $master] eq ""} continue
-    dict set changed $name $master
+    set next [higher_threshold $master]
+    if {$next eq ""} continue
+    puts $channel "[$inst getName] $master $next"
+    incr count
   }
-  dict for {name master} $changed {
-    replace_cell $name [higher_threshold $master]
-  }
-  read_parasitics
-  set restored 0
-  for {set round 1} {$round <= 20} {incr round} {
-    set back {}
-    foreach path_end [concat \
-        [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-          -slack_max $recover_setup_margin_ps] \
-        [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-          -slack_max $recover_hold_margin_ps]] {
-      foreach name [path_insts $path_end] {
-        if {[dict exists $changed $name]} {
-          lappend back $name
-        }
-      }
-    }
-    foreach name [limit_insts] {
-      if {[dict exists $changed $name]} {
-        lappend back $name
-      }
-    }
-    set back [lsort -unique $back]
-    if {![llength $back]} break
-    foreach name $back {
-      replace_cell $name [dict get $changed $name]
-      dict unset changed $name
-      dict set kept_out $name 1
-      incr restored
-    }
-    read_parasitics
-  }
-  dict for {name master} $changed {
-    dict set moves $name [higher_threshold $master]
-  }
-  puts [format "recover: pass %d, %d cells moved, %d put back, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $pass [dict size $changed] $restored [expr {1e12 * [sta::worst_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}]]
-  if {![dict size $changed]} break
+  close $channel
+  close [open $kept_file w]
+  puts [format "recover: %d cells listed for a higher threshold; before, setup WNS %.1f ps, hold WNS %.1f ps, %d cells at a slew or capacitance limit" \
+    $count $setup $hold $limits]
+  exit 0
 }
 
-set setup_after [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $recover_setup_margin_ps]]
-set hold_after [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $recover_hold_margin_ps]]
-set limits_after [llength [limit_insts]]
-puts "recover: after, $setup_after setup endpoints under $recover_setup_margin_ps ps, $hold_after hold endpoints under $recover_hold_margin_ps ps, $limits_after cells at a slew or capacitance limit"
+# Apply the listed moves, less those put back, before anything is timed
+# The parasitics are read before the moves as well: made before the timing
+# graph was built, the moves stopped the session (signal 11 and signal 6).
+read_parasitics
+set kept [dict create]
+set channel [open $kept_file]
+foreach line [split [read $channel] "\n"] {
+  if {$line ne ""} {
+    dict set kept $line 1
+  }
+}
+close $channel
+set channel [open $moves_file]
+set lines [split [read $channel] "\n"]
+close $channel
+if {![regexp {^# before: setup (\S+) hold (\S+) limits (\d+) leakage_slow (\S+) leakage_fast (\S+)$} [lindex $lines 0] \
+    -> setup_wns_before hold_wns_before limits_before leakage_slow leakage_fast]} {
+  error "recover: no figures before in $moves_file"
+}
+set moved [dict create]
+set db [ord::get_db]
+foreach line [lrange $lines 1 end] {
+  if {$line eq ""} continue
+  lassign $line name master next
+  if {[dict exists $kept $name]} continue
+  if {[higher_threshold $master] ne $next} {
+    error "recover: $name is listed for $next, not the next threshold of $master"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || ![$inst swapMaster [$db findMaster $next]]} {
+    error "recover: cannot move $name from $master to $next"
+  }
+  dict set moved $name $master
+}
+puts "recover: round $::env(RECOVER_ROUND), [dict size $moved] cells moved, [dict size $kept] kept back"
+read_parasitics
+puts "recover: parasitics read again"
+set_case_analysis 0 [get_ports scan_en]
+puts [format "recover: round %s timed, setup WNS %.1f ps" $::env(RECOVER_ROUND) [expr {1e12 * [sta::worst_slack_cmd max]}]]
+
+# Put back every moved cell whose output's setup or hold slack is under its
+# margin, and every moved cell at a slew or capacitance limit
+# A path under a margin passes the output of a moved cell on it, so the
+# slack at each moved cell's outputs finds them all. Listing the failing
+# paths themselves stopped the session after the moves (signal 6 in the
+# timer's graph).
+set back {}
+dict for {name master} $moved {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {([string is double -strict $setup] && $setup < $recover_setup_margin_ps)
+        || ([string is double -strict $hold] && $hold < $recover_hold_margin_ps)} {
+      lappend back $name
+    }
+  }
+}
+puts "recover: round $::env(RECOVER_ROUND), slack read at the moved cells"
+foreach name [limit_insts] {
+  if {[dict exists $moved $name]} {
+    lappend back $name
+  }
+}
+set back [lsort -unique $back]
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+puts [format "recover: round %s, %d cells moved, %d to put back, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $::env(RECOVER_ROUND) [dict size $moved] [llength $back] $setup_wns $hold_wns]
+if {[llength $back]} {
+  set channel [open $kept_file a]
+  foreach name $back {
+    puts $channel $name
+  }
+  close $channel
+  exit 0
+}
+set limits [llength [limit_insts]]
+if {$setup_wns < min($setup_wns_before, $recover_setup_margin_ps) - 0.05
+    || $hold_wns < min($hold_wns_before, $recover_hold_margin_ps) - 0.05 || $limits > $limits_before} {
+  error [format "recover: setup WNS %.1f ps, hold WNS %.1f ps and %d cells at a limit, against %.1f ps, %.1f ps and %d before" \
+    $setup_wns $hold_wns $limits $setup_wns_before $hold_wns_before $limits_before]
+}
 report_timing_summary recover
 cell_census recovered
-puts [format "recover: %d cells on a higher threshold, leakage at SS %.3f mW, was %.3f, at FF %.4f mW, was %.4f" \
-  [dict size $moves] [leakage_power slow] [dict get $leakage_before slow] \
-  [leakage_power fast] [dict get $leakage_before fast]]
-if {$setup_after > $setup_before || $hold_after > $hold_before || $limits_after > $limits_before} {
-  error "recover: the moves left more endpoints under a margin or cells at a limit than before"
-}
-
+puts [format "recover: %d cells on a higher threshold, %d put back; standard-cell leakage at SS %.3f mW, was %.3f, at FF %.4f mW, was %.4f" \
+  [dict size $moved] [dict size $kept] [leakage_power slow] $leakage_slow [leakage_power fast] $leakage_fast]
 write_db $build_dir/recover.odb

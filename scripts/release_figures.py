@@ -82,6 +82,8 @@ def minutes(path):
     text = read(path)
     seconds = {}
     for stage, value in re.findall(r"^([a-z_]+): done in (\d+) s$", text, re.M):
+        if stage.startswith("recover_"):
+            stage = "recover"
         if stage in STAGES:
             seconds[stage] = seconds.get(stage, 0) + int(value)
     missing = [stage for stage in STAGES if stage not in seconds]
