@@ -143,7 +143,14 @@ Eight chains shift while ``scan_en`` is high, at up to 100 MHz with both
 clocks at 10 ns. Each chain holds the registers of one clock domain, and the
 reset register stages are on none. Every scan flip-flop inverts, so a chain of
 odd length returns its pattern inverted. The chains are the same length in
-both revisions.
+both revisions. Which registers a chain holds follows each revision's
+placement, and their order its clock tree: the clock stage orders each
+chain leaf by leaf along the tree, so that most links join two flip-flops
+on one leaf. ``make clock`` writes the order of each chain, from ``scan_in`` to
+``scan_out``, to build/hje/REV/reports/scan_chains_clock.txt, and a pattern
+shifted through every chain of the final netlist passes in both revisions
+(``make signoff``). Fault patterns for the chip's tester must follow that
+order.
 
 =======  =========  =========  ================  =================  ==========
 Chain    Domain     Registers  Input             Output             Output

@@ -157,8 +157,9 @@ simulation and `signoff run --early` on the placed database. On 4 cores it
 takes about 16 minutes.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `global-place`,
-`place`, `clock`, `global-route`, `route`, `eco`, `eco-hold`, `eco-final`
-and `finish`, for the base outline, or with `REV=r2` for the second revision. Each saves
+`place`, `clock`, `global-route`, `route`, `eco`, `eco-hold`, `eco-final`,
+`recover` and `finish`, for the base outline, or with `REV=r2` for the
+second revision. Each saves
 its database under build/hje/REV/ and runs again only when the content of its
 inputs changes. `make signoff` (with `REV=r2` for the second revision)
 rebuilds to GDS and the views, runs the project's own checks on the final
@@ -185,8 +186,10 @@ scan figures that the chip needs.
 
 Reports without a stage: `make hold-census` sorts the final database's hold
 and delay cells by the endpoints they serve, `make overview` draws the
-picture above from the final database, and `make restitch-trial` rebuilds
-the clock stage with the scan chains restitched along the trees, beside the
-flow's own clock stage, `make tree-trial` rebuilds it with the top of the
-`clk` tree planned above the macro row, and `make scene-trial` times the
-final database with `func` and `shift` as separate scenes.
+picture above from the final database (`make overview REV=r2` for the
+second revision), `make tree-trial` rebuilds the clock stage with the top of
+the `clk` tree planned above the macro row, beside the flow's own clock
+stage, and `make scene-trial` times the final database with `func` and
+`shift` as separate scenes. `scripts/release_figures.py` prints the figures
+of built layouts side by side from their build and sign-off folders; the
+release table below was written by it.
