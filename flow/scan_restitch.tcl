@@ -14,6 +14,7 @@ proc trace_scan_chain {index} {
   set buffers {}
   set pending {}
   set head ""
+  set tail_fixed 0
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -40,7 +41,17 @@ proc trace_scan_chain {index} {
       set head $net
     } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       if {![llength $flops]} {
-        set tail [$driver findITerm A]
+        # The tail moves back through a buffer only while the buffer's output
+        # drives nothing but the way to scan_out. A repair buffer between the
+        # last flop and the port also fed functional logic in both layouts,
+        # and moving its input to the new last flop changed that logic: 4
+        # registers' next states in base (sign-off's equivalence check).
+        set loads [expr {[$net getITermCount] - 1 + [$net getBTermCount]}]
+        if {!$tail_fixed && $loads == 1} {
+          set tail [$driver findITerm A]
+        } else {
+          set tail_fixed 1
+        }
       } else {
         lappend pending $driver
       }

@@ -31,7 +31,7 @@ CENSUS_CLASSES = [
     ("output port", "Hold cells, output ports"),
 ]
 STAGES = ["synth", "floorplan", "pdn", "global_place", "place", "clock", "global_route",
-          "route", "eco", "eco_hold", "eco_final", "recover", "finish"]
+          "route", "extract", "eco", "eco_hold", "eco_final", "recover", "finish"]
 
 
 def fail(message):
