@@ -287,6 +287,13 @@ repair cells make. A miss beyond it means that the outline no longer fits
 the netlist. At placement the check allows up to 2 points over the
 target.
 
+With the scan chains restitched along the clock trees and the hold cells
+that this saves, the base run at ``437a945`` routed 6,150 um2 of cells and
+taps, 48.9% of the free area, under the check's 49% floor (run record *Scan
+restitching and power recovery, release 1.1*). The outline stays as fixed
+at RTL freeze and nothing is padded, so the floorplan check reports that
+miss on base until the outline is reopened.
+
 The core's free area is 12,583 um2 on the placement grid, so the routed
 trial's cells fill 51.4% of it. The r2 band is 6.0% of the height, and r2
 runs at about 57%. The macro row fits with the plan's channel and strip

@@ -47,6 +47,10 @@ Run    Record                        Stage reached    WNS (ps)   TNS (ps)       
 35     release_02_signed_off, rel.   release          +10.1      0                +3.1     0         0      6,555
 36     release_02_signed_off, r2     release          +6.4       0                +3.0     0         0      6,622
 37     clock_03_planned_trunk_trial  clock tree       -18.0      -69.4            +3.6     not run   none   6,487
+38     release_03_recovery, base     global route     -10.1      -21.5            +4.8     0         none   6,148
+39     release_03_recovery, r2       global route     +4.8       0                +1.8     0         none   6,141
+40     release_03_recovery, whole    sign-off, failed +6.4       0                +4.1     0         0      6,150
+41     release_03_recovery, r2       third ECO round  +5.3       0                +4.0     0         none   not kept
 =====  ============================  ===============  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -85,3 +89,11 @@ the flow's own figures are timed with the SPEF read for each corner and
 ``scan_en`` held at 0, and they matched sign-off's to 0.1 ps. Run 37 is a
 clock stage trial on 4 threads, timed as run 25 is.
 
+Runs 38 and 39 are the clock and global routing stages with the scan chains
+restitched, on release 1.0's placed databases (base on 8 threads, r2 on 6),
+timed as run 12 is (setup with the ``scan_en`` paths at the clk period).
+Run 40 is the whole base run from a clean clone at ``437a945``, with the
+flow's final figures (SS setup and FF hold, SPEF read for each corner); its
+sign-off failed on equivalence and gate simulation, from a fault in the
+restitching that ``5cfa785`` fixes. Run 41 is r2 in the same run, stopped
+at the second ECO round's figures when the fault was found.

@@ -18,8 +18,18 @@ one group per stage from west to east, the cells coloured by unit, and the
 pins on the die edge. The routed pictures of both revisions are
 doc/images/hje_base.png and doc/images/hje_r2.png.
 
-Both revisions are signed off and released (release 1.0), built from one
-commit of the flow (`934a976`) and one synthesized netlist. The whole
+Release 1.0 of both revisions, below, is the signed-off release. The flow
+at the head of main adds the changes meant for release 1.1 (scan chains
+restitched along the clock trees, a power recovery stage, a converging
+macro tap search, all ECO rounds timed with the SPEF read for each corner);
+its first whole base run, at `437a945`, failed sign-off on equivalence and
+gate simulation from a fault in the restitching that `5cfa785` fixes, and
+neither revision has been rebuilt with the fix (run record *Scan
+restitching and power recovery, release 1.1*). The figures and views below
+are release 1.0's.
+
+Release 1.0 was built from one commit of the flow (`934a976`) and one
+synthesized netlist. The whole
 sign-off runs with the project's checks and the record (`make signoff
 SIGNOFF_FLAGS=--record`, with `REV=r2` for the second revision, at commit
 `d6f718c`, runs 33 and 34 in runs/runs.rst) read SIGNOFF PASS for
@@ -104,23 +114,42 @@ their SPEF once in a session with both corners, which times the fast corner
 on other parasitics; a third round, timed as sign-off times it, closed both
 (run record *Third ECO round, timed as sign-off times it*), and the pending
 list is empty. CI (`make ci`, 12 steps) passed in a clean clone with an empty
-HOME at `40d6704`, and again at `1615ce6` (16 minutes); the later commits
-change only documents and records.
+HOME at `40d6704`, at `1615ce6` (16 minutes) and at `437a945` (18 minutes,
+beside two flow runs); the later commits change the restitching, which CI
+does not reach, documents, records and the committed views, which went back
+to release 1.0's.
 
-Open (none of them keeps a check from passing):
+Open:
+
+- Release 1.1 is not made. In the run at `437a945` the restitching moved the
+  input of a repair buffer that also fed functional logic to the new last
+  flop of a chain (base chain 3, r2 chain 1), and sign-off's equivalence
+  check found 4 registers' next states changed in base; gate simulation and
+  the workload of the power and drop checks failed with it. `5cfa785` fixes
+  the trace; both revisions must be rebuilt from the clock stage (about
+  three hours) and signed off. The committed views stay release 1.0's.
+- In that run base's routed utilization came to 48.9%, under the floorplan
+  check's 49% floor (target 51% +-2), since the restitching took the hold
+  cells from 5,392 (527 um2) to 1,187 (120 um2). The outline is kept and
+  nothing is padded (*Hash join engine plan*, section Outline).
+- Power recovery moves cells to a higher threshold on the closed database
+  (3,884 cells in that run, standard-cell leakage at SS 0.546 to
+  0.444 mW); downsizing is not done, since OpenROAD's `repair_timing
+  -recover_power` stopped on signal 11 with `scan_en` held at 0, and a
+  scripted downsizing pass at global routing stopped the resizer (EST-0104).
 
 - Stage 2 bank 1 and the stage 2 directory are clocked up to 18 ps after
-  their launching registers in the base layout, since no trunk in the
-  window passes within 30 um of them (finding R10 asks for about 20 ps
-  early, never late). Hold at their inputs is met.
-- The scan links hold four fifths of the hold cells' area. Restitching the
-  chains along the clock tree cut their hold cells at the clock stage from
-  3,665 to 75 (run record *Scan chains restitched along the clock tree*),
-  but it is not in the flow: it changes the clock stage and would rebuild
-  both layouts.
-- The flow's first two ECO rounds still read their SPEF once with both
-  corners loaded; the third round and the finishing stage read it for each
-  corner. The flow times `func` and `shift` in one view, since the installed
+  their launching registers in the release 1.0 base layout, since no trunk
+  in the window passes within 30 um of them (finding R10 asks for about
+  20 ps early, never late). Hold at their inputs is met. The tap search now
+  converges (each trunk tried once a macro); in the run at `437a945` the
+  directory stayed +20.5 ps late at SS, its best untried trunk within reach
+  predicted worse than its tap; a branch of its own from a level 2 trunk was
+  not tried.
+- In release 1.0 the scan links hold four fifths of the hold cells' area;
+  the flow now restitches the chains in the clock stage (see the first
+  item).
+- The flow times `func` and `shift` in one view, since the installed
   OpenROAD, as tried, gave no functional paths with both modes defined (run
   record *Functional and shift modes as separate scenes (trial)*).
 - `clk` insertion stays at about 270 ps at SS, 30% of the period. A trunk
@@ -164,12 +193,12 @@ its database under build/hje/REV/ and runs again only when the content of its
 inputs changes. `make signoff` (with `REV=r2` for the second revision)
 rebuilds to GDS and the views, runs the project's own checks on the final
 database and netlist, and then the whole sign-off; `SIGNOFF_FLAGS=--record`
-adds the run to runs/signoff.csv. On 8 threads the base flow takes about
-four and a half hours to GDS, of which detailed routing is about an hour
-and the three ECO rounds about two and a half hours (71 and 61 minutes
-for the first two in the base build at `04ebef8`, 36 for the third at
-`934a976`). The views and their model check take about 13
-minutes on 4 threads, and the whole sign-off run about 20 minutes more.
+adds the run to runs/signoff.csv. On 8 threads of the 15-core machine,
+beside the r2 flow on 6, the base flow at `437a945` took 184.5 minutes from
+synthesis to GDS: 54.4 in detailed routing, 34.9, 41.5 and 12.3 in the three
+ECO rounds, most of each in a detailed route of the whole block, and 6.8 in
+power recovery. The views and their model check take about 13 minutes on 4
+threads, and the whole sign-off run about 20 minutes more.
 
 `make views` (with `REV=r2` for the second revision) reads the finished
 database, never a flow stage, and writes the hand-off views into
