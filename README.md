@@ -39,6 +39,21 @@ signoff/hje.toml --release`, with `-D rev=r2`, at commit `0a06695`, which
 adds that record, runs 35 and 36) read SIGNOFF PASS for both, 30 checks
 passed on each.
 
+## Releases
+
+| Release | Flow commit | Whole runs with the record | Release runs | State |
+|---|---|---|---|---|
+| 1.0 | `934a976` | runs 33 and 34 at `d6f718c` | runs 35 and 36 at `0a06695` | signed off, SIGNOFF PASS for `hje-base` and `hje-r2` |
+| 1.1 | head of main | base run 40 at `437a945` failed sign-off (equivalence) | not run | awaits a rebuild with the restitching fix of `5cfa785` |
+
+To rebuild release 1.0, clone this repository, check out `0a06695`, link
+build/ to an empty folder and run `make signoff THREADS=8 SIGNOFF_CORES=8`
+and `make signoff REV=r2 THREADS=6 SIGNOFF_CORES=6` (the flow repeats
+exactly only at those thread counts), then `signoff run signoff/hje.toml
+--release -D rev=base -j 8` and `-D rev=r2 -j 6`. The committed views and
+runs/signoff.csv at that commit are the ones that the release runs compare.
+This rebuild was not repeated in the session that wrote this section.
+
 ## Targets and results
 
 The figures come from runs 33 and 34 (`signoff run signoff/hje.toml -D
