@@ -9,6 +9,13 @@
 # and pins in every flavour, so no wire changes and the database needs no new
 # route. Moves that take a path under the margins are put back.
 #
+# Where the closed database still has setup paths under the setup margin at
+# SS, as the third ECO round can leave after its reroute, each candidate cell
+# on them moves the other way, to the next lower threshold (RVT to LVT, LVT
+# to SLVT): the same footprint again, so the routed layout stands and the
+# last setup misses are mended on it. Such a move is put back only where it
+# takes a hold slack at FF under the hold margin or a pin over a limit.
+#
 # It runs in steps, each in a session of its own (RECOVER_STEP): 'select'
 # extracts the closed database and lists the moves; each 'apply' makes the
 # listed moves, less those put back, on a fresh copy of the closed database
@@ -94,6 +101,33 @@ proc higher_threshold {master} {
     return ""
   }
   return $next
+}
+
+# The next lower threshold of the same cell, or none
+# The same cells as for a higher threshold keep their flavour.
+proc lower_threshold {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] || [regexp {^(XOR|XNOR|HA|FA|MAJ)} $base]} {
+    return ""
+  }
+  set next ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]
+  if {![llength [get_lib_cells -quiet */$next]] || [barred $next]} {
+    return ""
+  }
+  return $next
+}
+
+# Cells on the setup paths under the margin at SS, one path for each endpoint
+proc setup_path_insts {margin_ps} {
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  dict keys $names
 }
 
 # Find every cell of the clock network
@@ -219,10 +253,26 @@ if {$step eq "select"} {
     puts $channel "[$inst getName] $master $next"
     incr count
   }
+  set speed 0
+  set speed_paths_cells 0
+  if {$setup < $recover_setup_margin_ps} {
+    set names [setup_path_insts $recover_setup_margin_ps]
+    set speed_paths_cells [llength $names]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![recover_candidate $inst]} continue
+      set master [[$inst getMaster] getName]
+      set next [lower_threshold $master]
+      if {$next eq ""} continue
+      puts $channel "$name $master $next lower"
+      incr speed
+    }
+  }
   close $channel
   close [open $kept_file w]
   puts [format "recover: %d cells listed for a higher threshold; before, setup WNS %.1f ps, hold WNS %.1f ps, %d cells at a slew or capacitance limit" \
     $count $setup $hold $limits]
+  puts "recover: $speed of the $speed_paths_cells cells on setup paths under $recover_setup_margin_ps ps listed for a lower threshold"
   exit 0
 }
 
@@ -246,12 +296,18 @@ if {![regexp {^# before: setup (\S+) hold (\S+) limits (\d+) leakage_slow (\S+) 
   error "recover: no figures before in $moves_file"
 }
 set moved [dict create]
+set lowered [dict create]
 set db [ord::get_db]
 foreach line [lrange $lines 1 end] {
   if {$line eq ""} continue
-  lassign $line name master next
+  lassign $line name master next direction
   if {[dict exists $kept $name]} continue
-  if {[higher_threshold $master] ne $next} {
+  if {$direction eq "lower"} {
+    if {[lower_threshold $master] ne $next} {
+      error "recover: $name is listed for $next, not the next lower threshold of $master"
+    }
+    dict set lowered $name 1
+  } elseif {$direction ne "" || [higher_threshold $master] ne $next} {
     error "recover: $name is listed for $next, not the next threshold of $master"
   }
   set inst [$block findInst $name]
@@ -260,7 +316,7 @@ foreach line [lrange $lines 1 end] {
   }
   dict set moved $name $master
 }
-puts "recover: round $::env(RECOVER_ROUND), [dict size $moved] cells moved, [dict size $kept] kept back"
+puts "recover: round $::env(RECOVER_ROUND), [dict size $moved] cells moved, [dict size $lowered] of them to a lower threshold, [dict size $kept] kept back"
 read_parasitics
 puts "recover: parasitics read again"
 set_case_analysis 0 [get_ports scan_en]
@@ -277,7 +333,7 @@ dict for {name master} $moved {
   foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    if {([string is double -strict $setup] && $setup < $recover_setup_margin_ps)
+    if {([string is double -strict $setup] && $setup < $recover_setup_margin_ps && ![dict exists $lowered $name])
         || ([string is double -strict $hold] && $hold < $recover_hold_margin_ps)} {
       lappend back $name
     }
@@ -310,6 +366,10 @@ if {$setup_wns < min($setup_wns_before, $recover_setup_margin_ps) - 0.05
 }
 report_timing_summary recover
 cell_census recovered
-puts [format "recover: %d cells on a higher threshold, %d put back; standard-cell leakage at SS %.3f mW, was %.3f, at FF %.4f mW, was %.4f" \
-  [dict size $moved] [dict size $kept] [leakage_power slow] $leakage_slow [leakage_power fast] $leakage_fast]
+puts [format "recover: %d cells on a higher threshold and %d on a lower one, %d put back; setup WNS %.1f ps, was %.1f; standard-cell leakage at SS %.3f mW, was %.3f, at FF %.4f mW, was %.4f" \
+  [expr {[dict size $moved] - [dict size $lowered]}] [dict size $lowered] [dict size $kept] $setup_wns $setup_wns_before \
+  [leakage_power slow] $leakage_slow [leakage_power fast] $leakage_fast]
+if {$setup_wns < 0} {
+  puts [format "recover: setup WNS %.1f ps at SS is still under 0 after the lower thresholds" $setup_wns]
+}
 write_db $build_dir/recover.odb
