@@ -147,10 +147,13 @@ both revisions. Which registers a chain holds follows each revision's
 placement, and their order its clock tree: the clock stage orders each
 chain leaf by leaf along the tree, so that most links join two flip-flops
 on one leaf. ``make clock`` writes the order of each chain, from ``scan_in`` to
-``scan_out``, to build/hje/REV/reports/scan_chains_clock.txt, and a pattern
-shifted through every chain of the final netlist passes in both revisions
-(``make signoff``). Fault patterns for the chip's tester must follow that
-order.
+``scan_out``, to build/hje/REV/reports/scan_chains_clock.txt, and ``make
+signoff`` shifts a pattern through every chain of the final netlist. It
+passed on all eight chains of base in the release 1.1 record run (flow at
+``46af02d``) and of both revisions in release 1.0, whose chains are
+stitched by location; r2 with the chains in tree order has no passing
+sign-off yet. Fault patterns for the chip's tester must follow the order of
+the layout that they test.
 
 =======  =========  =========  ================  =================  ==========
 Chain    Domain     Registers  Input             Output             Output
@@ -230,32 +233,36 @@ Figures
 -------
 
 The figures below come from ``make views`` and, for the drop, from the
-whole sign-off run (``make signoff``, with ``REV=r2``), on the layouts that
-the flow built at ``934a976``, base on 8 threads and ``r2`` on 6, which both
-passed sign-off (runs 33 to 36). Insertion
-is the mean with the range over the clock pins in parentheses.
+whole sign-off run (``make signoff``), base on the layout that the flow
+built at ``46af02d`` on 8 threads (release 1.1 record run, SIGNOFF PASS,
+not yet released) and ``r2`` on the layout that it built at ``934a976`` on 6
+threads (release 1.0, runs 33 to 36). The committed views are those of
+these two layouts. Insertion is the mean with the range over the clock
+pins in parentheses.
 
 ==========================================  =======================  =======================
-Figure                                      Base                     ``r2``
+Figure                                      Base (1.1 record run)    ``r2`` (release 1.0)
 ==========================================  =======================  =======================
-``clk`` insertion at SS                     240.5 (199.0 to 314.5)   253.7 (210.2 to 322.3)
-``clk`` insertion at TT                     182.1 (149.6 to 255.0)   191.6 (157.7 to 258.7)
-``clk`` insertion at FF                     150.0 (122.3 to 223.2)   157.4 (128.5 to 223.9)
-``axi_clk`` insertion at SS                 272.0 (262.6 to 282.8)   285.7 (278.0 to 294.1)
-``axi_clk`` insertion at TT                 200.1 (192.6 to 208.5)   210.5 (204.6 to 216.9)
-``axi_clk`` insertion at FF                 158.4 (151.6 to 165.5)   166.8 (162.0 to 172.0)
-``axi_clk`` pin edge after ``clk``'s        -10.4 to +11.4           -11.7 to +6.4
-Clock to output, latest at SS               557.0 (``load_*``)       559.8 (``s_axi_*``)
-Clock to output, earliest at FF             196.5 (``scan_*``)       208.9 (``scan_*``)
-Early clock to output under the model's     up to 28.6 at SS         up to 29.2 at SS
-Static drop, worst rail (VSS)               0.62% (4.33 mV)          0.80% (5.63 mV)
-Drop left to the chip                       2.38% (16.7 mV)          2.20% (15.4 mV)
+``clk`` insertion at SS                     239.7 (201.5 to 309.0)   253.7 (210.2 to 322.3)
+``clk`` insertion at TT                     181.3 (151.9 to 250.5)   191.6 (157.7 to 258.7)
+``clk`` insertion at FF                     149.1 (124.6 to 218.9)   157.4 (128.5 to 223.9)
+``axi_clk`` insertion at SS                 271.2 (261.5 to 281.0)   285.7 (278.0 to 294.1)
+``axi_clk`` insertion at TT                 199.6 (191.8 to 206.9)   210.5 (204.6 to 216.9)
+``axi_clk`` insertion at FF                 157.9 (151.1 to 163.9)   166.8 (162.0 to 172.0)
+``axi_clk`` pin edge after ``clk``'s        -13.6 to +10.4           -11.7 to +6.4
+Clock to output, latest at SS               606.5 (``scan_*``)       559.8 (``s_axi_*``)
+Clock to output, earliest at FF             213.3 (``s_axi_*``)      208.9 (``scan_*``)
+Early clock to output under the model's     up to 32.0 at SS         up to 29.2 at SS
+Static drop, worst rail (VSS)               0.61% (4.27 mV)          0.80% (5.63 mV)
+Drop left to the chip                       2.39% (16.7 mV)          2.20% (15.4 mV)
 Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,658 at each
                                             corner                   corner
 ==========================================  =======================  =======================
 
 Times are in ps. The clock to output of each interface at each corner is
-printed by ``make views``. Both revisions are signed off. The row of the
+printed by ``make views``. Both layouts passed sign-off. In base the
+latest clock to output is on ``scan_*`` from ``axi_clk``'s chain; ``load_*``
+gives 572.7 ps. The row of the
 ``axi_clk`` pin edge is the window, over every corner, in which the
 crossings between the two clocks inside the block keep their setup and hold
 slack: in ``r2`` ``axi_clk`` may reach the block's pin at most 6.4 ps after

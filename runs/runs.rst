@@ -7,51 +7,53 @@ clock and the parasitics behind each row are those that the notes below the
 table name for it, and so is the corner of its hold figure. Area is the
 standard-cell area with taps and without macros.
 
-=====  ============================  ===============  =========  ===============  =======  ========  =====  =========
-Run    Record                        Stage reached    WNS (ps)   TNS (ps)         Hold     Overflow  DRC    Area
-=====  ============================  ===============  =========  ===============  =======  ========  =====  =========
-1      place_01_first                placement        +7.3       0                -7.6     not kept  none   5,446
-2      place_02_regions              legalization     failed     failed           failed   none      none   none
-3      place_03_scan_enable          placement        -1,369.8   -4,925,417       -6.9     not kept  none   5,542
-4      place_04_band, no guidance    placement        +11.2      0                -7.1     0         none   5,475
-5      place_04_band, macro logic    placement        +15.1      0                -6.9     0         none   5,501
-6      place_04_band, with tuples    placement        -6.1       -6.1             -7.6     0         none   5,508
-7      pdn_01_drop                   drop analysis    -6.1       -6.1             -7.6     0         none   5,508
-8      place_05_baseline             placement        -6.1       -6.1             -7.6     0         none   5,508
-9      place_06_outline              placement        -14.8      -14.8            -9.3     0         none   5,498
-10     clock_01_tree                 clock tree       -16.7      -19.3            +7.6     2,839     none   6,649
-11     global_route_01               global route     -559.0     -24,577.7        -216.2   0         none   not kept
-12     route_01_channels             global route     -13.1      -69.5            +3.1     0         none   6,466
-13     route_02_trial                detailed route   -60.1      -753.6           -6.6     0         0      6,466
-14     route_02_trial, after ECO     sign-off         +6.2       0                -14.4    0         0      6,475
-15     route_03_base                 sign-off         +6.0       0                +1.4     0         0      6,614
-16     route_04_leaves               detailed route   -20.5      -102.8           -3.1     0         0      6,584
-17     route_04_leaves, first ECO    sign-off timing  -0.1       -0.1             -18.6    0         0      6,598
-18     route_04_leaves, second ECO   sign-off         +7.1       0                -7.4     0         0      6,614
-19     r2_01_first                   placement        +2.0       0                +12.3    not kept  none   5,565
-20     r2_01_first                   sign-off         +2.2       0                +1.4     0         0      6,657
-21     hold_01_census                reports only     none       none             none     none      none   none
-22     scan_01_restitch_trial, A     clock tree       -52.8      -638.7           +4.7     not run   none   6,110
-23     scan_01_restitch_trial, B     clock tree       -19.0      -65.4            +4.7     not run   none   6,111
-24     scan_01_restitch_trial, C     clock tree       -19.0      -65.4            +4.7     not run   none   6,116
-25     clock_02_macro_taps           clock tree       -19.0      -65.4            +4.4     not run   none   6,460
-26     release_01_taps               sign-off         +11.4      0                -2.6     0         0      6,554
-27     release_01_taps, r2           sign-off         -1.3       -2.0             +0.8     0         0      6,621
-28     eco_01_signoff_timing         sign-off timing  +10.1      0                +3.1     0         none   6,555
-29     eco_01_signoff_timing, r2     sign-off timing  +6.4       0                +3.0     0         none   6,622
-30     eco_01_signoff_timing, whole  sign-off         +10.1      0                +3.1     0         0      6,555
-31     eco_01_signoff_timing, r2     sign-off         +6.4       0                +3.0     0         0      6,622
-32     scene_01_modes_trial          reports only     none       none             none     none      none   none
-33     release_02_signed_off         sign-off         +10.1      0                +3.1     0         0      6,555
-34     release_02_signed_off, r2     sign-off         +6.4       0                +3.0     0         0      6,622
-35     release_02_signed_off, rel.   release          +10.1      0                +3.1     0         0      6,555
-36     release_02_signed_off, r2     release          +6.4       0                +3.0     0         0      6,622
-37     clock_03_planned_trunk_trial  clock tree       -18.0      -69.4            +3.6     not run   none   6,487
-38     release_03_recovery, base     global route     -10.1      -21.5            +4.8     0         none   6,148
-39     release_03_recovery, r2       global route     +4.8       0                +1.8     0         none   6,141
-40     release_03_recovery, whole    sign-off, failed +6.4       0                +4.1     0         0      6,150
-41     release_03_recovery, r2       third ECO round  +5.3       0                +4.0     0         none   not kept
-=====  ============================  ===============  =========  ===============  =======  ========  =====  =========
+=====  ============================  ================  =========  ===============  =======  ========  =====  =========
+Run    Record                        Stage reached     WNS (ps)   TNS (ps)         Hold     Overflow  DRC    Area
+=====  ============================  ================  =========  ===============  =======  ========  =====  =========
+1      place_01_first                placement         +7.3       0                -7.6     not kept  none   5,446
+2      place_02_regions              legalization      failed     failed           failed   none      none   none
+3      place_03_scan_enable          placement         -1,369.8   -4,925,417       -6.9     not kept  none   5,542
+4      place_04_band, no guidance    placement         +11.2      0                -7.1     0         none   5,475
+5      place_04_band, macro logic    placement         +15.1      0                -6.9     0         none   5,501
+6      place_04_band, with tuples    placement         -6.1       -6.1             -7.6     0         none   5,508
+7      pdn_01_drop                   drop analysis     -6.1       -6.1             -7.6     0         none   5,508
+8      place_05_baseline             placement         -6.1       -6.1             -7.6     0         none   5,508
+9      place_06_outline              placement         -14.8      -14.8            -9.3     0         none   5,498
+10     clock_01_tree                 clock tree        -16.7      -19.3            +7.6     2,839     none   6,649
+11     global_route_01               global route      -559.0     -24,577.7        -216.2   0         none   not kept
+12     route_01_channels             global route      -13.1      -69.5            +3.1     0         none   6,466
+13     route_02_trial                detailed route    -60.1      -753.6           -6.6     0         0      6,466
+14     route_02_trial, after ECO     sign-off          +6.2       0                -14.4    0         0      6,475
+15     route_03_base                 sign-off          +6.0       0                +1.4     0         0      6,614
+16     route_04_leaves               detailed route    -20.5      -102.8           -3.1     0         0      6,584
+17     route_04_leaves, first ECO    sign-off timing   -0.1       -0.1             -18.6    0         0      6,598
+18     route_04_leaves, second ECO   sign-off          +7.1       0                -7.4     0         0      6,614
+19     r2_01_first                   placement         +2.0       0                +12.3    not kept  none   5,565
+20     r2_01_first                   sign-off          +2.2       0                +1.4     0         0      6,657
+21     hold_01_census                reports only      none       none             none     none      none   none
+22     scan_01_restitch_trial, A     clock tree        -52.8      -638.7           +4.7     not run   none   6,110
+23     scan_01_restitch_trial, B     clock tree        -19.0      -65.4            +4.7     not run   none   6,111
+24     scan_01_restitch_trial, C     clock tree        -19.0      -65.4            +4.7     not run   none   6,116
+25     clock_02_macro_taps           clock tree        -19.0      -65.4            +4.4     not run   none   6,460
+26     release_01_taps               sign-off          +11.4      0                -2.6     0         0      6,554
+27     release_01_taps, r2           sign-off          -1.3       -2.0             +0.8     0         0      6,621
+28     eco_01_signoff_timing         sign-off timing   +10.1      0                +3.1     0         none   6,555
+29     eco_01_signoff_timing, r2     sign-off timing   +6.4       0                +3.0     0         none   6,622
+30     eco_01_signoff_timing, whole  sign-off          +10.1      0                +3.1     0         0      6,555
+31     eco_01_signoff_timing, r2     sign-off          +6.4       0                +3.0     0         0      6,622
+32     scene_01_modes_trial          reports only      none       none             none     none      none   none
+33     release_02_signed_off         sign-off          +10.1      0                +3.1     0         0      6,555
+34     release_02_signed_off, r2     sign-off          +6.4       0                +3.0     0         0      6,622
+35     release_02_signed_off, rel.   release           +10.1      0                +3.1     0         0      6,555
+36     release_02_signed_off, r2     release           +6.4       0                +3.0     0         0      6,622
+37     clock_03_planned_trunk_trial  clock tree        -18.0      -69.4            +3.6     not run   none   6,487
+38     release_03_recovery, base     global route      -10.1      -21.5            +4.8     0         none   6,148
+39     release_03_recovery, r2       global route      +4.8       0                +1.8     0         none   6,141
+40     release_03_recovery, whole    sign-off, failed  +6.4       0                +4.1     0         0      6,150
+41     release_03_recovery, r2       third ECO round   +5.3       0                +4.0     0         none   not kept
+42     release_04_record_runs, base  sign-off          +10.4      0                +3.4     0         0      6,023
+43     release_04_record_runs, r2    sign-off, failed  -2.0       lost             +4.5     lost      lost   6,033
+=====  ============================  ================  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
 parasitics in run 10 and global-route parasitics in runs 11 and 12, at SS and
@@ -97,3 +99,10 @@ flow's final figures (SS setup and FF hold, SPEF read for each corner); its
 sign-off failed on equivalence and gate simulation, from a fault in the
 restitching that ``5cfa785`` fixes. Run 41 is r2 in the same run, stopped
 at the second ECO round's figures when the fault was found.
+
+Runs 42 and 43 are the whole sign-off of both revisions from a clean clone
+at ``46af02d``, with the project's checks and the record, base on 8
+threads and r2 on 6 side by side; hold is the worst of the three corners.
+Base passed; r2 failed on setup. Only sign-off's record lines of run 43
+are known, since the machine was replaced before its reports were read, so
+its TNS, overflow and DRC are given as lost.

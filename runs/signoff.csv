@@ -2,19 +2,19 @@ name,figure,value
 hje-base,bench_latency_cycles,17
 hje-base,bench_random_tuples_per_cycle,0.646
 hje-base,bench_tuples_per_cycle,1
-hje-base,cell_area_um2,6440.96
+hje-base,cell_area_um2,6022.94
 hje-base,core_area_um2,17850.1
 hje-base,die_area_um2,19148.1
 hje-base,excepted_endpoints,0
 hje-base,exceptions,1
-hje-base,hold_slack_ns,0.003088
+hje-base,hold_slack_ns,0.003365
 hje-base,period_ns,0.909
-hje-base,power_mw,75.7906
-hje-base,setup_slack_ns,0.010052
+hje-base,power_mw,75.4919
+hje-base,setup_slack_ns,0.010393
 hje-base,synth_cells,29317
 hje-base,throughput_gtuples_per_s,1.10011
 hje-base,timed_endpoints,40508
-hje-base,wire_length_um,365334
+hje-base,wire_length_um,349433
 hje-r2,bench_latency_cycles,17
 hje-r2,bench_random_tuples_per_cycle,0.646
 hje-r2,bench_tuples_per_cycle,1
