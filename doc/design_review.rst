@@ -106,7 +106,10 @@ estimate fails by a margin that a change of plan recovers.
        every corner, the latest +18.1 ps at SS (base stage 2 directory);
        run record *Third ECO round, timed as sign-off times it*: stage 2
        bank 1's hold at FF closed by four delay cells ahead of its address
-       muxes, none on the address nets
+       muxes, none on the address nets; run record *Release 1.1 record
+       runs*: in the base layout built at ``46af02d`` the stage 2 directory
+       is still +22.5 ps late at SS against its launching registers and
+       bank 1 -0.8 ps, with hold at their inputs met (partly met)
    * - R11
      - The cells were estimated at 5,400 um2, but 9,000 scan flip-flops alone
        take 3,300 um2, so the planned core would run near 60%.
@@ -116,7 +119,10 @@ estimate fails by a margin that a change of plan recovers.
      - Run record *Both revisions with the macro clock taps*: 6,554 um2 of
        cells and taps routed in base (52.1%) and 6,621 um2 in r2 (57.9%),
        with the hold cells cut from 588 to 526 um2 in base; the third ECO
-       round added 23 delay cells (1.4 um2) in base and 9 (0.5 um2) in r2
+       round added 23 delay cells (1.4 um2) in base and 9 (0.5 um2) in r2;
+       run record *Release 1.1 record runs*: with the chains restitched and
+       power recovered, base routed 6,022.9 um2 (48.8%, under the floorplan
+       check's 49% floor, listed there as a miss)
    * - R12
      - With the queue's 8:1 read mux in C0, the path took 886 of 909 ps before
        derates, and the read register that the latency assumed was missing

@@ -270,7 +270,7 @@ Free area at 51%           6,466 / 0.51                           12,678 um2
 Core area                  12,678 + 5,267                         17,945 um2
 Core at 2.5:1              on the placement grid (0.216 x 2.16)   211.90 x 84.24 um
 Core aspect                211.90 / 84.24                         2.52:1
-Die                        core and a 2.16 um margin on each side 216.22 x 88.56 um
+Die                        core and 2.16 um margin on each side   216.22 x 88.56 um
 Die area                   216.22 x 88.56                         19,148 um2
 Macro row                  125.4 + 3 x (12 + 8) + 8 + 12          205.4 um
 ``r2`` band                0.09 x (17,850 - 5,267) / 211.90       5.34 um
@@ -290,7 +290,9 @@ target.
 With the scan chains restitched along the clock trees and the hold cells
 that this saves, the base run at ``437a945`` routed 6,150 um2 of cells and
 taps, 48.9% of the free area, under the check's 49% floor (run record *Scan
-restitching and power recovery, release 1.1*). The outline stays as fixed
+restitching and power recovery, release 1.1*), and the base record run at
+``46af02d``, which passed sign-off, routed 6,022.9 um2 of cells, 48.8% (run
+record *Release 1.1 record runs*). The outline stays as fixed
 at RTL freeze and nothing is padded, so the floorplan check reports that
 miss on base until the outline is reopened.
 

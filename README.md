@@ -21,12 +21,15 @@ doc/images/hje_base.png and doc/images/hje_r2.png.
 Release 1.0 of both revisions, below, is the signed-off release. The flow
 at the head of main adds the changes meant for release 1.1 (scan chains
 restitched along the clock trees, a power recovery stage, a converging
-macro tap search, all ECO rounds timed with the SPEF read for each corner);
-its first whole base run, at `437a945`, failed sign-off on equivalence and
-gate simulation from a fault in the restitching that `5cfa785` fixes, and
-neither revision has been rebuilt with the fix (run record *Scan
-restitching and power recovery, release 1.1*). The figures and views below
-are release 1.0's.
+macro tap search, all ECO rounds timed with the SPEF read for each corner).
+Its whole runs with the record from a clean clone at `46af02d` (runs 42 and
+43) gave SIGNOFF PASS for `hje-base` (29 passed) and SIGNOFF FAIL for
+`hje-r2` on setup, -2.0 ps at SS; the r2 miss is listed in signoff/pending,
+and `df7cf69` adds a threshold-lowering pass for it that no layout of the
+engine has run through yet (run record *Release 1.1 record runs*). Release
+1.1 is not made. The Targets table gives release 1.0's figures; the table
+after it sets base's 1.1 record run beside them. The committed views are
+base's from run 42 and r2's from release 1.0.
 
 Release 1.0 was built from one commit of the flow (`934a976`) and one
 synthesized netlist. The whole
@@ -44,7 +47,7 @@ passed on each.
 | Release | Flow commit | Whole runs with the record | Release runs | State |
 |---|---|---|---|---|
 | 1.0 | `934a976` | runs 33 and 34 at `d6f718c` | runs 35 and 36 at `0a06695` | signed off, SIGNOFF PASS for `hje-base` and `hje-r2` |
-| 1.1 | head of main | base run 40 at `437a945` failed sign-off (equivalence) | not run | awaits a rebuild with the restitching fix of `5cfa785` |
+| 1.1 | `46af02d` for runs 42 and 43; `df7cf69` adds the r2 setup pass | base run 40 at `437a945` failed (equivalence); at `46af02d` base run 42 SIGNOFF PASS, r2 run 43 SIGNOFF FAIL (setup -2.0 ps at SS) | not run | not made: r2 and then both revisions from one commit must be rebuilt and signed off |
 
 To rebuild release 1.0, clone this repository, check out `0a06695`, link
 build/ to an empty folder and run `make signoff THREADS=8 SIGNOFF_CORES=8`
@@ -96,6 +99,32 @@ which sign-off notes as an estimate.
 | Four-state reset (project check) | no unknown control output | 21 passed | 21 passed | met |
 | Timing models against the block (project check) | 2% or 1 ps | 1,658 of 1,658 arcs at each corner | the same | met |
 
+## Release 1.1 base against release 1.0
+
+Base run 42 (flow at `46af02d`, clean clone, 8 threads beside r2 on 6 on the
+15-core machine; `make signoff SIGNOFF_FLAGS=--record`, SIGNOFF PASS) beside
+release 1.0's base (runs 33 and 35, flow at `934a976`). Power is at TT on
+the workload, setup and hold are sign-off's, the tree figures are at SS.
+r2's column waits for a passing r2 run (run record *Release 1.1 record
+runs*).
+
+| Figure | Base, release 1.0 | Base, run 42 |
+|---|---|---|
+| Cells, taps included | 36,449 | 32,161 |
+| Cell area | 6,441.0 um2 | 6,022.9 um2 |
+| Hold and delay cells (`make hold-census`): scan links | 4,269, 421.8 um2 | 108, 9.8 um2 |
+| input ports, functional paths | 406; 788, 72.6 um2 | 405; 494, 49.2 um2 |
+| macro addresses, write data, control, outputs | 40, 54, 0, 1 | 36, 56, 1, 1 |
+| distinct cells | 5,392, 527.3 um2 | 1,095, 108.1 um2 |
+| Routed utilization (project check) | 52.1% | 48.8%, under the 49% floor |
+| Total power; leakage | 75.79 mW; 1.233 mW | 75.49 mW; 1.210 mW |
+| Setup WNS at SS, TT, FF | +10.1, +49.3, +66.8 ps | +10.4, +51.1, +68.8 ps |
+| Hold WNS at SS, TT, FF | +7.8, +6.9, +3.1 ps | +18.8, +9.5, +3.4 ps |
+| `clk` insertion mean; register skew | 268.8 ps; 97.6 ps | 267.9 ps; 88.9 ps |
+| Port registers, worst from the mean | 39.3 ps | 32.1 ps |
+| Wire length | 365.3 mm | 349.4 mm |
+| Flow minutes, synthesis to GDS | not measured (built in parts) | 181.0 (detailed route 52.2, ECO rounds 29.2, 36.2 and 21.4, recovery 8.4) |
+
 ## Outline
 
 The outline is sized from the routed cell area of the trial outline at 51%
@@ -136,25 +165,36 @@ to release 1.0's.
 
 Open:
 
-- Release 1.1 is not made. In the run at `437a945` the restitching moved the
-  input of a repair buffer that also fed functional logic to the new last
-  flop of a chain (base chain 3, r2 chain 1), and sign-off's equivalence
-  check found 4 registers' next states changed in base; gate simulation and
-  the workload of the power and drop checks failed with it. `5cfa785` fixes
-  the trace; both revisions must be rebuilt from the clock stage (about
-  three hours) and signed off. The committed views stay release 1.0's.
-- In that run base's routed utilization came to 48.9%, under the floorplan
-  check's 49% floor (target 51% +-2), since the restitching took the hold
-  cells from 5,392 (527 um2) to 1,187 (120 um2). The outline is kept and
-  nothing is padded (*Hash join engine plan*, section Outline).
+- Release 1.1 is not made. Base's record run at `46af02d` passed sign-off
+  (29 passed); r2's failed on setup, -2.0 ps at SS (signoff/pending). That
+  run's machine was replaced before r2's reports were read, so its
+  endpoints and cause are not known. `df7cf69` moves the cells on setup
+  paths under 5 ps at SS to a lower threshold in the recovery stage, on the
+  routed layout; it was tried on a small netlist only. Next: rebuild r2
+  with it, then both revisions from one commit with the record, and the
+  release runs (about four and a half hours on this machine).
+- Base's routed utilization is 48.8% in run 42, under the floorplan check's
+  49% floor (target 51% +-2), since the restitching took the hold cells
+  from 5,392 (527 um2) to 1,095 (108 um2); `make signoff` fails on that
+  project check alone. The outline is kept and nothing is padded (*Hash
+  join engine plan*, section Outline).
+- The recovery stage's "cells: recovered" line counts filler cells into its
+  total; the hold census gives the cell count.
+- The overview picture above is of release 1.0's base layout, and no r2
+  overview is drawn yet; the base layout of run 42 was lost with its
+  machine before its overview was drawn.
+- Some reStructuredText tables in older run records and in the interface
+  document have text in a column margin, which docutils reports as
+  malformed.
 - Power recovery moves cells to a higher threshold on the closed database
-  (3,884 cells in that run, standard-cell leakage at SS 0.546 to
-  0.444 mW); downsizing is not done, since OpenROAD's `repair_timing
+  (3,884 cells in the run at `437a945`, standard-cell leakage at SS 0.546
+  to 0.444 mW; 3,751 in run 42); downsizing is not done, since OpenROAD's `repair_timing
   -recover_power` stopped on signal 11 with `scan_en` held at 0, and a
   scripted downsizing pass at global routing stopped the resizer (EST-0104).
 
 - Stage 2 bank 1 and the stage 2 directory are clocked up to 18 ps after
-  their launching registers in the release 1.0 base layout, since no trunk
+  their launching registers in the release 1.0 base layout (run 42: the
+  directory +22.5 ps, bank 1 -0.8 ps at SS), since no trunk
   in the window passes within 30 um of them (finding R10 asks for about
   20 ps early, never late). Hold at their inputs is met. The tap search now
   converges (each trunk tried once a macro); in the run at `437a945` the
