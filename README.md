@@ -158,10 +158,9 @@ their SPEF once in a session with both corners, which times the fast corner
 on other parasitics; a third round, timed as sign-off times it, closed both
 (run record *Third ECO round, timed as sign-off times it*), and the pending
 list is empty. CI (`make ci`, 12 steps) passed in a clean clone with an empty
-HOME at `40d6704`, at `1615ce6` (16 minutes) and at `437a945` (18 minutes,
-beside two flow runs); the later commits change the restitching, which CI
-does not reach, documents, records and the committed views, which went back
-to release 1.0's.
+HOME at `40d6704`, at `1615ce6` (16 minutes), at `437a945` (18 minutes,
+beside two flow runs) and at `e000e8a` (7.3 minutes, beside an r2 flow run
+on 6 threads); the later commit changes only this README.
 
 Open:
 
