@@ -157,7 +157,7 @@ hold repair uses the kit's delay cells. The last two misses (base hold at FF
 their SPEF once in a session with both corners, which times the fast corner
 on other parasitics; a third round, timed as sign-off times it, closed both
 (run record *Third ECO round, timed as sign-off times it*), and the pending
-list is empty. CI (`make ci`, 12 steps) passed in a clean clone with an empty
+list was then empty; it now holds r2's setup miss of run 43. CI (`make ci`, 12 steps) passed in a clean clone with an empty
 HOME at `40d6704`, at `1615ce6` (16 minutes), at `437a945` (18 minutes,
 beside two flow runs) and at `e000e8a` (7.3 minutes, beside an r2 flow run
 on 6 threads); the later commit changes only this README.
