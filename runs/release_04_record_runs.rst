@@ -108,6 +108,17 @@ closed database has +10.4 ps, it lists nothing, so base's layout is
 unchanged by it. It was tried on a small netlist for its path listing and
 threshold names only; no layout of the engine has run through it yet.
 
+A rebuild of r2 in a clean clone at ``df7cf69`` (6 threads, begun with an
+empty build/ and stopped at the end of the session, not a sign-off run)
+reached the recovery stage: the third ECO round sized setup to +6.3 ps on
+the second round's extraction, and the recovery stage's extraction of the
+closed database read setup +10.6 ps and hold +4.2 ps, so the new pass
+listed no cell for a lower threshold. If that rebuild repeats run 43's
+layout, as the flow does at a fixed thread count, the -2.0 ps of sign-off
+does not come from a setup path that the flow's final timing sees under
+its margin, and the pass of ``df7cf69`` does not mend it; the difference
+between the flow's timing and sign-off's on r2 is the next thing to read.
+
 The r2 views at ``ff4d742`` were put back to release 1.0's, since their
 layout failed sign-off, and runs/signoff.csv keeps release 1.0's r2 record
 lines; base's views and record lines are those of this run.

@@ -169,7 +169,10 @@ Open:
   run's machine was replaced before r2's reports were read, so its
   endpoints and cause are not known. `df7cf69` moves the cells on setup
   paths under 5 ps at SS to a lower threshold in the recovery stage, on the
-  routed layout; it was tried on a small netlist only. Next: rebuild r2
+  routed layout. A rebuild of r2 at `df7cf69`, stopped before sign-off,
+  read +10.6 ps of setup on the closed database, so the pass listed
+  nothing: the -2.0 ps lies between the flow's final timing and sign-off's,
+  and is not yet read. Next: rebuild r2
   with it, then both revisions from one commit with the record, and the
   release runs (about four and a half hours on this machine).
 - Base's routed utilization is 48.8% in run 42, under the floorplan check's
