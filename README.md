@@ -171,8 +171,10 @@ Open:
   paths under 5 ps at SS to a lower threshold in the recovery stage, on the
   routed layout. A rebuild of r2 at `df7cf69`, stopped before sign-off,
   read +10.6 ps of setup on the closed database, so the pass listed
-  nothing: the -2.0 ps lies between the flow's final timing and sign-off's,
-  and is not yet read. Next: rebuild r2
+  nothing. Sign-off's slack check alone on that layout read the same
+  -1.992 ps on one endpoint, input port `load_valid` to
+  `loader.valid_sample`, a port register path that the flow's final timing
+  read met; why the two differ there is not yet read. Next: rebuild r2
   with it, then both revisions from one commit with the record, and the
   release runs (about four and a half hours on this machine).
 - Base's routed utilization is 48.8% in run 42, under the floorplan check's
