@@ -10,7 +10,7 @@ include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
   test-floorplan-check clock global-route route eco eco-hold eco-final recover finish views test-model-check \
-  copy-views pin-table hold-census overview scene-trial
+  copy-views pin-table hold-census overview scene-trial port-reference
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -84,6 +84,20 @@ tree-trial: $(BUILD_DIR)/place.odb
 # Trial: func and shift as separate scenes on the final database
 scene-trial: $(BUILD_DIR)/final.odb
 	@$(RUN) scene_trial $(OPENROAD) -log $(LOG_DIR)/scene_trial.log flow/scene_trial.tcl
+
+# Probe: the register the port budgets count from, with the constraints read
+# before and after the parasitics (PROBE_STAGE route, eco, eco_hold or final)
+PROBE_STAGE ?= final
+.PHONY: port-reference
+port-reference:
+	@test -f $(BUILD_DIR)/$(PROBE_STAGE).odb -a -f $(BUILD_DIR)/$(PROBE_STAGE).spef || \
+	  { echo "port-reference: no $(PROBE_STAGE).odb and .spef in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	@for probe in "before:slow fast" "after:slow fast" "after:slow"; do \
+	  ORDER=$${probe%%:*} CORNERS="$${probe#*:}" PROBE_DB=$(BUILD_DIR)/$(PROBE_STAGE).odb \
+	    PROBE_SPEF=$(BUILD_DIR)/$(PROBE_STAGE).spef $(OPENROAD) -log $(LOG_DIR)/port_reference.log \
+	    flow/port_reference.tcl | grep -E '^port_reference: |Error' || exit 1; \
+	done
 
 # CI runs the flow through global placement with its checks
 ci-place: ci-checks

@@ -17,7 +17,16 @@ source flow/$design/clock.tcl
 # Count the port budgets from the built tree
 # The platform's RC script, which the constraints read again, estimates clock
 # wires at 51 ohm/um. The trunks run on M5 at 19.
+# The port budgets count from the register that at_mean_arrival picks from
+# the session's clock arrivals when the constraints are read. Read ahead of
+# the parasitics, it picks on wire-free delays, and can pick another register
+# than sign-off, which reads the parasitics first (run record *Port budgets
+# counted on the layout's parasitics*). The tree's nets are
+# estimated first, and again after the constraints, whose set_load is timed
+# wrongly until the parasitics are read again.
 set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

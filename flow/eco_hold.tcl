@@ -16,6 +16,16 @@ source flow/scan.tcl
 read_views {slow fast}
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
+# Read the constraints on the extracted parasitics
+# The port budgets count from the register that at_mean_arrival picks from
+# the session's clock arrivals when the constraints are read. Read ahead of
+# the parasitics, it picks on wire-free delays, and can pick another register
+# than sign-off, which reads the parasitics first (run record *Port budgets
+# counted on the layout's parasitics*). The
+# parasitics are read again below, after the constraints' set_load.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment

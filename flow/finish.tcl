@@ -6,7 +6,6 @@ source flow/$design/setup.tcl
 read_views {slow fast}
 read_db $build_dir/recover.odb
 set ::clock_tree_built 1
-read_constraints
 
 # Write the hand-off views
 # The database and DEF are written before extraction, which drops the
@@ -22,6 +21,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 # The SPEF is read for each corner: read once, the fast corner is timed on
 # other parasitics. scan_en is held at 0 as in the functional mode.
+# The constraints are read on the extracted parasitics, since the port
+# budgets count from the register that at_mean_arrival picks from the clock
+# arrivals of that moment (run record *Port budgets counted on the layout's
+# parasitics*), and the parasitics once more after their set_load.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+read_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }

@@ -7,13 +7,25 @@ source flow/repair.tcl
 read_views {slow fast}
 read_db $build_dir/clock.odb
 set ::clock_tree_built 1
-read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
 # Route
 pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Read the constraints on the global route's parasitics
+# The port budgets count from the register that at_mean_arrival picks from
+# the session's clock arrivals when the constraints are read. Read ahead of
+# the parasitics, it picks on wire-free delays, and can pick another register
+# than sign-off, which reads the parasitics first (run record *Port budgets
+# counted on the layout's parasitics*). The layers'
+# resistance comes from the platform's RC script, which the constraints read
+# again; the parasitics are estimated once more after them, whose set_load is
+# timed wrongly until then.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_timing_summary global_route_first
 

@@ -41,7 +41,6 @@ set step $::env(RECOVER_STEP)
 read_views {slow fast}
 read_db $build_dir/eco_final.odb
 set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # Setup margin at SS and hold margin at FF, in ps, as the third ECO round's
@@ -232,6 +231,14 @@ if {$step eq "select"} {
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_file
+  # Read the constraints on the extracted parasitics
+  # The port budgets count from the register that at_mean_arrival picks from
+  # the session's clock arrivals when the constraints are read, as sign-off
+  # picks it after reading its parasitics (run record *Port budgets counted
+  # on the layout's parasitics*). They are read again after the constraints'
+  # set_load.
+  read_parasitics
+  read_constraints
   read_parasitics
   set_case_analysis 0 [get_ports scan_en]
   report_timing_summary recover_before
@@ -279,7 +286,10 @@ if {$step eq "select"} {
 # Apply the listed moves, less those put back, before anything is timed
 # The parasitics are read before the moves as well: made before the timing
 # graph was built, the moves stopped the session (signal 11 and signal 6).
+# The constraints come after the parasitics, as in the select step, and the
+# parasitics are read again after the moves.
 read_parasitics
+read_constraints
 set kept [dict create]
 set channel [open $kept_file]
 foreach line [split [read $channel] "\n"] {

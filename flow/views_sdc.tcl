@@ -16,6 +16,10 @@ read_views $corners
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
+# The constraints are read on the extracted parasitics, as sign-off reads
+# them, so that the written reference register is the one sign-off picks;
+# the parasitics are read again after their set_load.
+read_spef $build_dir/final.spef
 read_constraints
 read_spef $build_dir/final.spef
 
