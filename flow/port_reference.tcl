@@ -7,8 +7,8 @@
 # flow's routed stages did) or after them (ORDER=after, as sign-off does),
 # with the corners in CORNERS loaded, and prints the register picked for clk,
 # its offset from the mean at each corner on the extracted parasitics, and the
-# worst setup slack at SS of the paths from the input ports and to the output
-# ports in the functional mode. Figures go to stdout only.
+# worst setup slack at SS of the paths from the input ports to registers and
+# from registers to the output ports, in the functional mode. Figures go to stdout only.
 #
 # PROBE_DB, PROBE_SPEF, ORDER and CORNERS come from the environment, e.g.
 #   PROBE_DB=build/hje/r2/final.odb PROBE_SPEF=build/hje/r2/final.spef \
@@ -59,7 +59,12 @@ foreach corner $corners {
 
 # Worst setup slack at SS through the ports
 set scene [lindex $corners 0]
-foreach {what args} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+# Inputs to registers and registers to outputs, so that the reset's
+# combinational arcs to the ready outputs are in neither figure.
+set registers_in [all_registers -data_pins]
+set registers_out [all_registers -clock_pins]
+foreach {what args} [list inputs [list -from [all_inputs -no_clocks] -to $registers_in] \
+    outputs [list -from $registers_out -to [all_outputs]]] {
   set paths [find_timing_paths {*}$args -path_delay max -scenes $scene -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     error "port_reference: no path through the $what"

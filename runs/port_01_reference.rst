@@ -49,7 +49,38 @@ then (``signoff help timing``): the clock stage on placement estimates of
 the built tree, the global route stage after routing on its estimates, the
 three ECO rounds, recovery, the finishing stage and the extraction reports
 on the extracted SPEF, and the views' constraints likewise. With two corners
-loaded the flow's pick then lies within 0.3 ps of the mean at both, and its
-worst input slack within 0.5 ps of the one-corner session.
+loaded the flow's pick then lay within 0.3 ps of the mean at both on this
+layout, and its worst input slack within 0.5 ps of the one-corner session.
 
-The record runs with this change are in *Release 1.1 record runs*.
+The outputs column above came from the probe's first form, which took any
+path to an output port, so the reset's combinational arcs from ``rst_n``
+to ``load_ready`` could be among them; that routed database was not kept,
+so the column was not measured again. The probe now times input ports to
+registers and registers to output ports only.
+
+Result
+------
+
+With this change both revisions were rebuilt and passed sign-off (runs 45
+to 49, *Release 1.1 record runs*). ``make port-reference`` on their final
+databases, with the probe in its present form:
+
+=====  ==========================  =================  ============  ==========  ===========
+Rev.   Order, corners loaded       Offset at SS, FF   Worst input   Inputs, SS  Outputs, SS
+=====  ==========================  =================  ============  ==========  ===========
+base   before, slow and fast       -5.4, -4.3 ps      valid_sample  +32.3 ps    +62.0 ps
+base   after, slow and fast        +0.8, -0.7 ps      valid_sample  +26.2 ps    +68.1 ps
+base   after, slow alone           +0.0 ps            valid_sample  +27.1 ps    +67.2 ps
+r2     before, slow and fast       -15.8, -13.4 ps    data_sample   +45.8 ps    +30.5 ps
+r2     after, slow and fast        +0.4, -0.5 ps      data_sample   +27.3 ps    +49.1 ps
+r2     after, slow alone           -0.0 ps            data_sample   +28.2 ps    +48.1 ps
+=====  ==========================  =================  ============  ==========  ===========
+
+The worst input path ends at ``loader.valid_sample`` in base and at
+``loader.data_sample[12]`` in r2, and the worst output path at
+``load_ready`` in both. On r2's final layout the old order would have
+counted the budgets from a register 15.8 ps early at SS, on base's from
+one 5.4 ps early: how far the wire-free pick lands from the mean changes
+from layout to layout. With the constraints read after the parasitics,
+the flow's pick with two corners loaded lies within 0.8 ps of sign-off's
+one-corner pick, and its port slacks within 1.0 ps.

@@ -1,6 +1,138 @@
 Release 1.1 record runs
 =======================
 
+Release 1.1 is made of runs 45 to 49 below, with the flow at ``c7c9ce0``,
+which reads the constraints after the layout's parasitics (run record *Port
+budgets counted on the layout's parasitics*). Runs 42 and 43, with the flow
+at ``46af02d``, come after them: base passed there and r2 missed setup by
+2.0 ps, the miss that ``c7c9ce0`` mends.
+
+Runs 45 to 49: release 1.1
+--------------------------
+
+Each revision was built in a clone of main of its own, with build/ linked
+to an empty folder, by ``make finish views copy-views`` and then ``make
+signoff SIGNOFF_FLAGS=--record``: base with ``THREADS=8 SIGNOFF_CORES=8``
+(run 45) and r2 with ``THREADS=6 SIGNOFF_CORES=6`` (runs 46 and 47), side
+by side on the 15-core machine. Each clone first ran the flow at
+``0a554f3`` and was stopped once ``c7c9ce0`` was committed, base in its
+detailed route and r2 in its first ECO round (run 44 is that r2 build's
+routed layout); each was then pulled to ``c7c9ce0`` and run again. Since
+every stage runs again only when the content of its inputs changes, and
+``c7c9ce0`` changes none of the inputs of synthesis to placement, those
+five stages were kept (``stamp: clock.hash changed`` is the first stage
+that each run's log names), and every stage from the clock tree on ran with
+the flow of ``c7c9ce0``. The flow repeats exactly at a fixed thread count,
+so the layouts are those that an empty build/ gives at that commit; this
+was not shown by a second build from an empty folder.
+
+Each revision's views were committed (``d5a3c4d`` for base, ``e999cd2`` for
+r2) and pulled into its clone before its sign-off run, so that the
+``rebuilt`` check compared them. Base's sign-off ran at ``d5a3c4d``. r2's
+first sign-off run, at ``e999cd2``, passed every check but ``slack``, which
+failed only because signoff/pending still held r2's setup row of run 43
+and nothing failed under it ("remove the row"); its layout met setup by
++6.0 ps. ``baff6cb`` empties the pending list, and r2's sign-off with the
+record ran again at that commit on the same build (run 47). ``9513a68``
+commits both record lines, and the release runs (``signoff run
+signoff/hje.toml --release``, ``-D rev=base -j 8`` and ``-D rev=r2 -j 6``,
+runs 48 and 49) ran at ``9513a68`` on the same two builds.
+
+Verdicts
+~~~~~~~~
+
+=============================  =================================  =================================
+Run                            Base (``hje-base``)                r2 (``hje-r2``)
+=============================  =================================  =================================
+With the record (45; 46, 47)   SIGNOFF PASS, 29 passed; frozen,   46: SIGNOFF FAIL, 28 passed,
+                               antenna, levels, faults, record    slack failed on the stale pending
+                               not applicable                     row alone; 47: SIGNOFF PASS, 29
+                                                                  passed, the same five not
+                                                                  applicable
+Release (48, 49)               SIGNOFF PASS, 30 passed (record    SIGNOFF PASS, 30 passed (record
+                               18 of 18); frozen, antenna,        18 of 18); the same four not
+                               levels, faults not applicable      applicable
+Project checks                 every one passed: four-state 21,   one miss: routed utilization
+                               floorplan 11 of 11 (routed         53.8% against 56% +-2 (floorplan
+                               49.1%, target 51% +-2), SLVT       10 of 11); four-state 21, SLVT,
+                               2.00%, scan shift 8 of 8, pins     scan shift 8 of 8, pins as in the
+                               as planned, model check 1,658 of   base plan and the model check
+                               1,658 arcs at each corner          passed
+=============================  =================================  =================================
+
+This is release 1.1 of both revisions. The pending list was empty in runs
+47 to 49. The r2 utilization miss is a project check, not a sign-off item:
+the restitched chains and the recovery took r2 from 6,510.6 um2 of cells
+to 6,036.5, and the outline is kept as fixed at RTL freeze with nothing
+padded (*Hash join engine plan*, section Outline), so ``make signoff
+REV=r2`` exits with "a project check failed" after its SIGNOFF PASS.
+
+Figures
+~~~~~~~
+
+Written by ``scripts/release_figures.py`` from the two builds, sign-off's
+reports of runs 45 and 47, the floorplan check's output and the flow's
+logs (the minutes add the kept stages' times from the first logs). The
+release 1.0 columns are from runs 33 and 34 (*Release 1.0 of both
+revisions*) and the hold census of release 1.0's base; release 1.0's r2
+census by class was not recorded, only its total.
+
+==========================================  =====================  =====================  =====================  =====================
+Figure                                      Base, 1.0              Base, 1.1 (run 45)     r2, 1.0                r2, 1.1 (run 47)
+==========================================  =====================  =====================  =====================  =====================
+Cells, taps included                        36,449                 32,621                 37,089                 32,347
+Cell area                                   6,441.0 um2            6,053.3 um2            6,510.6 um2            6,036.5 um2
+Hold and delay cells, scan links            4,269, 421.8 um2       107, 9.8 um2           not recorded           98, 9.8 um2
+Hold and delay cells, input port registers  406                    397, 40.1 um2          not recorded           394, 40.1 um2
+Hold and delay cells, functional registers  788, 72.6 um2          979, 81.8 um2          not recorded           681, 62.1 um2
+Hold and delay cells, macro pins            40 address, 54 data    35 address, 52 data    not recorded           39 address, 35 data
+Hold and delay cells, distinct              5,392, 527.3 um2       1,565, 139.7 um2       5,984, 593.0 um2       1,243, 119.2 um2
+Routed utilization (project check)          52.1%                  49.1%                  57.9%                  53.8% (miss)
+Total power, TT, workload                   75.79 mW               75.53 mW               75.86 mW               75.57 mW
+Leakage, TT                                 1.233 mW               1.210 mW               not recorded           1.211 mW
+Setup WNS at SS, TT, FF                     +10.1, +49.3, +66.8    +5.5, +50.3, +68.9     +6.4, +56.9, +74.5     +6.0, +51.9, +71.7
+Hold WNS at SS, TT, FF                      +7.8, +6.9, +3.1       +18.8, +10.0, +4.2     +8.7, +6.0, +3.0       +18.8, +10.2, +3.4
+``clk`` insertion at SS, mean               268.8 ps               267.3 ps               not recorded           280.8 ps
+Register skew at SS                         97.6 ps                90.4 ps                not recorded           75.7 ps
+Port registers, worst from the mean         39.3 ps                29.0 ps                26.7 ps                30.9 ps
+Wire length                                 365.3 mm               351.3 mm               370.9 mm               353.6 mm
+Flow minutes, synthesis to GDS              not measured           74.2                   not measured           102.6
+==========================================  =====================  =====================  =====================  =====================
+
+Times are sign-off's, in ps; the tree figures are the final tree report's
+(``make finish``), and the hold census is ``make hold-census``. Power
+recovery moved 3,887 cells (base) and 3,803 (r2) to a higher threshold,
+with 281 and 398 put back, and took standard-cell leakage at SS from 0.547
+to 0.444 mW (base) and from 0.548 to 0.451 mW (r2). The lowering pass of
+``df7cf69`` listed no cell on either: the closed databases read +5.6 ps
+(base) and +6.2 ps (r2) before recovery. The flow's final timing read
++5.5 and +4.2 ps (base) and +6.0 and +3.4 ps (r2), equal to sign-off's to
+0.1 ps.
+
+Against run 42, base's setup at SS fell from +10.4 to +5.5 ps and its
+cells rose by 460 (30.4 um2), most of them hold cells on functional paths
+(494 to 979): with the budgets counted as sign-off counts them the flow's
+repairs differ from the global route on, and the input ports' hold cells
+fell from 405 to 397. The minutes are on a machine faster than run 42's
+(synthesis to GDS 181.0 minutes there), so they are not compared. r2's
+detailed route in its first ECO round met DRT-1231 (a pin without an access
+point) twice and routed the nets around it again, which took that round to
+31.4 minutes.
+
+Macro taps (finding R10), at SS against the launching registers: in base
+7 of 9 macros are early, stage 2 bank 1 is -0.7 ps and the stage 2
+directory +17.2 ps late (+14.0 at TT, +12.6 at FF); in r2 8 of 9 are early
+at every corner and the stage 2 directory is +13.4 ps late (+8.8 at TT,
++6.5 at FF). Hold at their inputs is met.
+
+Other figures of sign-off: static drop 0.61% (4.29 mV, VSS) in base and
+0.80% (5.62 mV, VSS) in r2; clock pin slew at TT 32.1 and 27.9 ps; port
+register skew 28.5 and 30.9 ps at SS against 45.5; DRC 0 of 258 rules, LVS
+clean, 0 routing violations, 0 slew or capacitance over the limits on both.
+
+Runs 42 and 43: flow at ``46af02d``
+-----------------------------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of main at
 commit ``46af02d`` with an empty build/, base with ``THREADS=8
 SIGNOFF_CORES=8`` and r2 with ``THREADS=6 SIGNOFF_CORES=6``, side by side on
@@ -11,7 +143,7 @@ commits change only views/, so the flow that ran is that of ``46af02d``. This
 flow has the restitching fix of ``5cfa785``.
 
 Base: SIGNOFF PASS
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Sign-off passed on ``hje-base`` with 29 checks passed and ``frozen``,
 ``antenna``, ``levels``, ``faults`` and ``record`` not applicable;
@@ -78,7 +210,7 @@ the mean at SS, beyond the 30 ps that the plan aims for and within
 sign-off's limit.
 
 r2: SIGNOFF FAIL on setup
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off failed on ``hje-r2``: setup slack -2.0 ps (sign-off's record of
 the run wrote ``setup_slack_ns`` -0.001992), with hold +4.5 ps, cell area
@@ -123,11 +255,10 @@ The r2 views at ``ff4d742`` were put back to release 1.0's, since their
 layout failed sign-off, and runs/signoff.csv keeps release 1.0's r2 record
 lines; base's views and record lines are those of this run.
 
-Not done
---------
+Left after runs 42 and 43
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 was not made: r2 must be rebuilt with ``df7cf69`` and both
-revisions recorded and released from one commit of the flow, about four
-and a half hours on this machine from a clean clone to both sign-offs.
-The r2 columns of the before-and-after table, the r2 overview and the
-overview picture of this base layout wait for that run.
+Release 1.1 was not made by these runs. The cause of r2's miss was read
+later and mended in the flow (run record *Port budgets counted on the
+layout's parasitics*); runs 45 to 49 above rebuilt and released both
+revisions with it.

@@ -53,6 +53,12 @@ Run    Record                        Stage reached     WNS (ps)   TNS (ps)      
 41     release_03_recovery, r2       third ECO round   +5.3       0                +4.0     0         none   not kept
 42     release_04_record_runs, base  sign-off          +10.4      0                +3.4     0         0      6,023
 43     release_04_record_runs, r2    sign-off, failed  -2.0       lost             +4.5     lost      lost   6,033
+44     port_01_reference, r2         detailed route    -10.0      -10.0            -2.0     0         none   not kept
+45     release_04_record_runs, base  sign-off          +5.5       0                +4.2     0         0      6,053
+46     release_04_record_runs, r2    sign-off, failed  +6.0       0                +3.4     0         0      6,037
+47     release_04_record_runs, r2    sign-off          +6.0       0                +3.4     0         0      6,037
+48     release_04_record_runs, base  release           +5.5       0                +4.2     0         0      6,053
+49     release_04_record_runs, r2    release           +6.0       0                +3.4     0         0      6,037
 =====  ============================  ================  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -106,3 +112,14 @@ threads and r2 on 6 side by side; hold is the worst of the three corners.
 Base passed; r2 failed on setup. Only sign-off's record lines of run 43
 are known, since the machine was replaced before its reports were read, so
 its TNS, overflow and DRC are given as lost.
+
+Run 44 is r2 built on 6 threads from a clean clone at ``0a554f3`` to its
+detailed route, with the flow's own figures on the extracted route (setup
+with the ``scan_en`` paths at the clk period, hold at FF); the probe of
+*Port budgets counted on the layout's parasitics* ran on it, and the run
+was stopped in its first ECO round. Runs 45 to 49 are release 1.1: the
+whole sign-off with the project's checks and the record (base 45, r2 46
+and 47, the same r2 layout; 46 failed only on a stale pending row) and the
+release runs (48, 49), with the flow at ``c7c9ce0``, base on 8 threads and
+r2 on 6 side by side; hold is the worst of the three corners and overflow
+that of the global route stage.
