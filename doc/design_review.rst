@@ -107,9 +107,11 @@ estimate fails by a margin that a change of plan recovers.
        run record *Third ECO round, timed as sign-off times it*: stage 2
        bank 1's hold at FF closed by four delay cells ahead of its address
        muxes, none on the address nets; run record *Release 1.1 record
-       runs*: in the base layout built at ``46af02d`` the stage 2 directory
-       is still +22.5 ps late at SS against its launching registers and
-       bank 1 -0.8 ps, with hold at their inputs met (partly met)
+       runs*: in release 1.1 (flow at ``c7c9ce0``) 7 of 9 macros are early
+       at every corner in base and 8 of 9 in r2; the stage 2 directory is
+       +17.2 ps late at SS in base and +13.4 ps in r2 against its launching
+       registers, and base's bank 1 -0.7 ps at SS and +8.7 ps at FF, with
+       hold at their inputs met (partly met)
    * - R11
      - The cells were estimated at 5,400 um2, but 9,000 scan flip-flops alone
        take 3,300 um2, so the planned core would run near 60%.
@@ -121,8 +123,9 @@ estimate fails by a margin that a change of plan recovers.
        with the hold cells cut from 588 to 526 um2 in base; the third ECO
        round added 23 delay cells (1.4 um2) in base and 9 (0.5 um2) in r2;
        run record *Release 1.1 record runs*: with the chains restitched and
-       power recovered, base routed 6,022.9 um2 (48.8%, under the floorplan
-       check's 49% floor, listed there as a miss)
+       power recovered, release 1.1 routed 6,053.3 um2 in base (49.1%,
+       within the floorplan check's 49% floor) and 6,036.5 um2 in r2
+       (53.8%, under its 54% floor, listed as a miss)
    * - R12
      - With the queue's 8:1 read mux in C0, the path took 886 of 909 ps before
        derates, and the read register that the latency assumed was missing

@@ -96,7 +96,8 @@ register on ``axi_clk`` placed near the engine, so that it changes within
 250 ps of the rising edge as the engine's registers see it. The ready outputs
 are gated by the reset pins themselves, so they fall through logic alone
 after a reset pin falls (up to 250 ps at SS in the base and 320 ps in
-``r2``). The timing models hold these paths as combinational arcs from
+``r2`` in release 1.0's layouts; in release 1.1 sign-off read these paths'
+output budgets met by +22.3 ps in base and +21.5 ps in ``r2`` at SS). The timing models hold these paths as combinational arcs from
 ``rst_n`` and ``axi_rst_n``.
 
 ===============  =============================  ================================
@@ -149,10 +150,9 @@ chain leaf by leaf along the tree, so that most links join two flip-flops
 on one leaf. ``make clock`` writes the order of each chain, from ``scan_in`` to
 ``scan_out``, to build/hje/REV/reports/scan_chains_clock.txt, and ``make
 signoff`` shifts a pattern through every chain of the final netlist. It
-passed on all eight chains of base in the release 1.1 record run (flow at
-``46af02d``) and of both revisions in release 1.0, whose chains are
-stitched by location; r2 with the chains in tree order has no passing
-sign-off yet. Fault patterns for the chip's tester must follow the order of
+passed on all eight chains of both revisions in release 1.1 (runs 45 and
+47, chains in tree order) and in release 1.0 (chains stitched by
+location). Fault patterns for the chip's tester must follow the order of
 the layout that they test.
 
 =======  =========  =========  ================  =================  ==========
@@ -223,8 +223,8 @@ missing arc or a line that it cannot read, and ``make test-model-check``
 shows it failing on a model with one changed arc.
 
 The views in views/base and views/r2 were written by ``make views`` from
-the layouts that the flow built at ``934a976`` (release 1.0), and committed
-with them.
+the layouts of release 1.1, which the flow built at ``c7c9ce0`` (runs 45
+and 47), and committed with them.
 Sign-off's ``rebuilt`` check holds them equal to the views that ``make views``
 builds, so after a new layout you copy them with ``make copy-views`` (with
 ``REV=r2`` for the second revision).
@@ -233,37 +233,36 @@ Figures
 -------
 
 The figures below come from ``make views`` and, for the drop, from the
-whole sign-off run (``make signoff``), base on the layout that the flow
-built at ``46af02d`` on 8 threads (release 1.1 record run, SIGNOFF PASS,
-not yet released) and ``r2`` on the layout that it built at ``934a976`` on 6
-threads (release 1.0, runs 33 to 36). The committed views are those of
-these two layouts. Insertion is the mean with the range over the clock
-pins in parentheses.
+whole sign-off run (``make signoff``), on the release 1.1 layouts that the
+flow built at ``c7c9ce0``: base on 8 threads (run 45) and ``r2`` on 6
+(run 47), both SIGNOFF PASS and released in runs 48 and 49. The committed
+views are those of these two layouts. Insertion is the mean with the range
+over the clock pins in parentheses.
 
 ==========================================  =======================  =======================
-Figure                                      Base (1.1 record run)    ``r2`` (release 1.0)
+Figure                                      Base (run 45)            ``r2`` (run 47)
 ==========================================  =======================  =======================
-``clk`` insertion at SS                     239.7 (201.5 to 309.0)   253.7 (210.2 to 322.3)
-``clk`` insertion at TT                     181.3 (151.9 to 250.5)   191.6 (157.7 to 258.7)
-``clk`` insertion at FF                     149.1 (124.6 to 218.9)   157.4 (128.5 to 223.9)
-``axi_clk`` insertion at SS                 271.2 (261.5 to 281.0)   285.7 (278.0 to 294.1)
-``axi_clk`` insertion at TT                 199.6 (191.8 to 206.9)   210.5 (204.6 to 216.9)
-``axi_clk`` insertion at FF                 157.9 (151.1 to 163.9)   166.8 (162.0 to 172.0)
-``axi_clk`` pin edge after ``clk``'s        -13.6 to +10.4           -11.7 to +6.4
-Clock to output, latest at SS               606.5 (``scan_*``)       559.8 (``s_axi_*``)
-Clock to output, earliest at FF             213.3 (``s_axi_*``)      208.9 (``scan_*``)
-Early clock to output under the model's     up to 32.0 at SS         up to 29.2 at SS
-Static drop, worst rail (VSS)               0.61% (4.27 mV)          0.80% (5.63 mV)
+``clk`` insertion at SS                     239.1 (200.0 to 309.0)   252.8 (208.1 to 305.3)
+``clk`` insertion at TT                     180.8 (150.6 to 250.4)   190.9 (156.4 to 240.0)
+``clk`` insertion at FF                     148.7 (123.5 to 218.8)   156.8 (127.5 to 205.6)
+``axi_clk`` insertion at SS                 271.4 (261.5 to 281.2)   284.2 (276.6 to 292.6)
+``axi_clk`` insertion at TT                 199.7 (191.9 to 207.1)   209.4 (203.8 to 215.8)
+``axi_clk`` insertion at FF                 158.0 (151.1 to 164.1)   166.0 (161.5 to 171.1)
+``axi_clk`` pin edge after ``clk``'s        -14.2 to +5.5            -18.4 to +6.5
+Clock to output, latest at SS               609.7 (``scan_*``)       590.3 (``scan_*``)
+Clock to output, earliest at FF             213.7 (``s_axi_*``)      221.6 (``s_axi_*``)
+Early clock to output under the model's     up to 30.9 at SS         up to 29.2 at SS
+Static drop, worst rail (VSS)               0.61% (4.29 mV)          0.80% (5.62 mV)
 Drop left to the chip                       2.39% (16.7 mV)          2.20% (15.4 mV)
 Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,658 at each
                                             corner                   corner
 ==========================================  =======================  =======================
 
 Times are in ps. The clock to output of each interface at each corner is
-printed by ``make views``. Both layouts passed sign-off. In base the
-latest clock to output is on ``scan_*`` from ``axi_clk``'s chain; ``load_*``
-gives 572.7 ps. The row of the
-``axi_clk`` pin edge is the window, over every corner, in which the
-crossings between the two clocks inside the block keep their setup and hold
-slack: in ``r2`` ``axi_clk`` may reach the block's pin at most 6.4 ps after
-``clk``'s edge, so balance it slightly early there.
+printed by ``make views``. In base the latest clock to output is on
+``scan_*`` from ``axi_clk``'s chain, in ``r2`` on ``scan_*`` from a ``clk``
+chain; ``load_*`` gives 547.8 ps in base and 579.8 ps in ``r2``. The row
+of the ``axi_clk`` pin edge is the window, over every corner, in which the
+crossings between the two clocks inside the block keep their setup and
+hold slack: ``axi_clk`` may reach the block's pin at most 5.5 ps (base) or
+6.5 ps (``r2``) after ``clk``'s edge, so balance it slightly early.

@@ -291,10 +291,12 @@ With the scan chains restitched along the clock trees and the hold cells
 that this saves, the base run at ``437a945`` routed 6,150 um2 of cells and
 taps, 48.9% of the free area, under the check's 49% floor (run record *Scan
 restitching and power recovery, release 1.1*), and the base record run at
-``46af02d``, which passed sign-off, routed 6,022.9 um2 of cells, 48.8% (run
-record *Release 1.1 record runs*). The outline stays as fixed
-at RTL freeze and nothing is padded, so the floorplan check reports that
-miss on base until the outline is reopened.
+``46af02d``, which passed sign-off, routed 6,022.9 um2 of cells, 48.8%.
+Release 1.1 (flow at ``c7c9ce0``) routed 6,053.3 um2 in base, 49.1%, just
+within the floor, and 6,036.5 um2 in r2, 53.8% against r2's 56% +-2 (run
+record *Release 1.1 record runs*). The outline stays as fixed at RTL
+freeze and nothing is padded, so the floorplan check reports r2's miss
+until the outline is reopened.
 
 The core's free area is 12,583 um2 on the placement grid, so the routed
 trial's cells fill 51.4% of it. The r2 band is 6.0% of the height, and r2
