@@ -125,6 +125,19 @@ directory +17.2 ps late (+14.0 at TT, +12.6 at FF); in r2 8 of 9 are early
 at every corner and the stage 2 directory is +13.4 ps late (+8.8 at TT,
 +6.5 at FF). Hold at their inputs is met.
 
+Why no tap within reach does better, from base's clock stage log (the tap
+search scores a tap by its error against 20 ps early, lateness counted
+three times: error = 20 + 3 x late, or the distance from 20 ps early): the
+stage 2 directory's buffer hangs on ``clknet_5_24_0_clk_regs``, 11.7 um
+away and outside the 15 ps window, with a measured error of 79.7 ps (19.9
+ps late on the placement estimates); the next trunk within 30 um,
+``clknet_5_18_0_clk_regs``, was predicted at 89.4 ps (23.1 ps late), so
+the search kept its tap. Bank 1 tried ``clknet_3_6_0_clk_regs`` (27.9 um)
+in round 1 and went back to ``clknet_3_4_0_clk_regs``, its best measured
+error 19.1 ps (0.9 ps early at the worse corner), with the next trunk
+predicted at 86.0 ps. No trunk within reach of either lies in the window;
+a branch of their own from a level 2 trunk was not tried.
+
 Other figures of sign-off: static drop 0.61% (4.29 mV, VSS) in base and
 0.80% (5.62 mV, VSS) in r2; clock pin slew at TT 32.1 and 27.9 ps; port
 register skew 28.5 and 30.9 ps at SS against 45.5; DRC 0 of 258 rules, LVS

@@ -175,9 +175,12 @@ Open:
 - Finding R10 is partly met: in base stage 2 bank 1 is -0.7 ps at SS and
   up to +8.7 ps late at FF, and the stage 2 directory +17.2 ps late at SS;
   in r2 the stage 2 directory is +13.4 ps late at SS. No trunk in the tap
-  window passes within 30 um of them (the tap search tries each trunk once
-  a macro); a branch of their own from a level 2 trunk was not tried. Hold
-  at their inputs is met.
+  window passes within 30 um of them: in base's clock stage the
+  directory's tap measured 19.9 ps late and the next trunk within reach
+  was predicted 23.1 ps late, and bank 1's best tap 0.9 ps early with the
+  next predicted 22 ps late (run record *Release 1.1 record runs*). A
+  branch of their own from a level 2 trunk was not tried. Hold at their
+  inputs is met.
 - Base's setup at SS is +5.5 ps in release 1.1 against +10.4 ps in run 42,
   and its functional-path hold cells rose from 494 to 979: run 42's flow
   counted the port budgets from another register, so its repairs differed
