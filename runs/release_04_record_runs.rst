@@ -23,8 +23,12 @@ every stage runs again only when the content of its inputs changes, and
 five stages were kept (``stamp: clock.hash changed`` is the first stage
 that each run's log names), and every stage from the clock tree on ran with
 the flow of ``c7c9ce0``. The flow repeats exactly at a fixed thread count,
-so the layouts are those that an empty build/ gives at that commit; this
-was not shown by a second build from an empty folder.
+and a second build of both revisions with ``make finish`` from an empty
+build/ in clean clones at ``9513a68`` (base on 8 threads, r2 on 6, side by
+side, no sign-off run on it) gave the same final netlist and DEF, byte for
+byte, as runs 45 and 47, and the same stage figures. Base's final database
+was byte-identical too; r2's differed in 237 bytes, its global route
+database being 60 bytes longer, which was not read further.
 
 Each revision's views were committed (``d5a3c4d`` for base, ``e999cd2`` for
 r2) and pulled into its clone before its sign-off run, so that the

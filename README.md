@@ -50,8 +50,13 @@ exactly only at those thread counts), then `signoff run signoff/hje.toml
 --release -D rev=base -j 8` and `-D rev=r2 -j 6`. The committed views and
 runs/signoff.csv at that commit are the ones that the release runs compare.
 Runs 45 to 47 kept their synthesis to placement stages from a first build
-at `0a554f3` in the same folders, whose inputs `c7c9ce0` leaves unchanged;
-a build of both from an empty folder at `9513a68` was not run. Release 1.0
+at `0a554f3` in the same folders, whose inputs `c7c9ce0` leaves unchanged.
+A second build of both with `make finish` from an empty folder at
+`9513a68` (base on 8 threads, r2 on 6, side by side) gave the same final
+netlist and DEF, byte for byte, and the same stage figures; base's final
+database was also byte-identical, and r2's differed in 237 bytes, its
+global route database being 60 bytes longer, which was not read further.
+Sign-off was not run on the second build. Release 1.0
 rebuilds the same way from `0a06695`, which was not repeated in the session
 that wrote this section.
 
@@ -161,8 +166,10 @@ the mean; `c7c9ce0` reads them after the parasitics
 (run record *Port budgets counted on the layout's parasitics*), and the
 pending list is empty. CI (`make ci`, 12 steps) passed in a clean clone
 with an empty HOME at `40d6704`, at `1615ce6` (16 minutes), at `437a945`
-(18 minutes, beside two flow runs) and at `e000e8a` (7.3 minutes, beside
-an r2 flow run on 6 threads).
+(18 minutes, beside two flow runs), at `e000e8a` (7.3 minutes, beside
+an r2 flow run on 6 threads) and at `0c80557` (7.7 minutes, beside a base
+flow run on 8 threads); later commits change only the README and the run
+records.
 
 Open:
 
@@ -192,9 +199,11 @@ Open:
   of `df7cf69` listed no cell in either revision of release 1.1. The
   recovery stage's "cells: recovered" line counts filler cells into its
   total; the hold census gives the cell count.
-- The release 1.1 builds kept their synthesis to placement stages from a
-  first build at `0a554f3` with unchanged inputs; no build of release 1.1
-  from an empty folder was run.
+- The release 1.1 record builds kept their synthesis to placement stages
+  from a first build at `0a554f3` with unchanged inputs. A build from an
+  empty folder at `9513a68` gave the same final netlist and DEF in both
+  revisions; r2's final database differs from the record build's in 237
+  bytes, not read further.
 - Some reStructuredText tables in older run records and in the interface
   document have text in a column margin, which docutils reports as
   malformed.
