@@ -167,9 +167,9 @@ the mean; `c7c9ce0` reads them after the parasitics
 pending list is empty. CI (`make ci`, 12 steps) passed in a clean clone
 with an empty HOME at `40d6704`, at `1615ce6` (16 minutes), at `437a945`
 (18 minutes, beside two flow runs), at `e000e8a` (7.3 minutes, beside
-an r2 flow run on 6 threads) and at `0c80557` (7.7 minutes, beside a base
-flow run on 8 threads); later commits change only the README and the run
-records.
+an r2 flow run on 6 threads) at `0c80557` (7.7 minutes, beside a base
+flow run on 8 threads) and at `6c02f7e` (6.9 minutes); the later commit
+changes only this README.
 
 Open:
 
