@@ -21,27 +21,32 @@ from west to east, the cells coloured by unit, and the pins on the die
 edge; r2 cedes a 5.34 um band along the north edge. The routed pictures of
 both revisions are doc/images/hje_base.png and doc/images/hje_r2.png.
 
-Release 1.1 of both revisions is the signed-off release. It is release
-1.0's design (the RTL is unchanged) with a new flow: the scan chains
-restitched along the clock trees, a power recovery stage on the closed
-layout, a converging macro tap search, and the constraints read after the
-layout's parasitics, so that the port budgets count from the register that
-sign-off picks. Both revisions were built with the flow at `c7c9ce0`, and
-the whole sign-off with the project's checks and the record read SIGNOFF
-PASS for `hje-base` (run 45, 29 passed) and `hje-r2` (run 47, 29 passed).
-The release runs (`signoff run signoff/hje.toml --release`, with `-D
-rev=r2`, at commit `9513a68`, which adds that record, runs 48 and 49) read
-SIGNOFF PASS for both, 30 checks passed on each, with an empty pending list
-(run record *Release 1.1 record runs*). Every project check passed on base;
-on r2 the floorplan check's routed utilization, 53.8% against 56% +-2, is a
-listed miss (see Closed and open).
+Release 1.1 is release 1.0's design (the RTL is unchanged) with a new
+flow: the scan chains restitched along the clock trees, a power recovery
+stage on the closed layout, a converging macro tap search, and the
+constraints read after the layout's parasitics, so that the port budgets
+count from the register that sign-off picks. Both revisions were built
+with the flow at `c7c9ce0`, and the whole sign-off with the record read
+SIGNOFF PASS for `hje-base` (run 45, 29 passed) and `hje-r2` (run 47, 29
+passed). The release runs (`signoff run signoff/hje.toml --release`, with
+`-D rev=r2`, at commit `9513a68`, which adds that record, runs 48 and 49)
+read SIGNOFF PASS for both, 30 checks passed on each, with an empty pending
+list (run record *Release 1.1 record runs*).
+
+Base release 1.1 passed everything: `signoff` and every project check. r2
+release 1.1 passed `signoff` but missed the project's floorplan check: its
+routed utilization is 53.8% against 56% +-2, so `make signoff REV=r2` exits
+with a failed project check after its SIGNOFF PASS, and r2 1.1 is not
+signed off by the project's own definition, which needs both. The miss is
+listed in signoff/pending under the project key `r2-1.1-utilization`.
+Release 1.0 is the last release at which every check passed for r2.
 
 ## Releases
 
 | Release | Flow commit | Whole runs with the record | Release runs | State |
 |---|---|---|---|---|
 | 1.0 | `934a976` | runs 33 and 34 at `d6f718c` | runs 35 and 36 at `0a06695` | signed off, SIGNOFF PASS for `hje-base` and `hje-r2` |
-| 1.1 | `c7c9ce0` | base run 45 at `d5a3c4d`, r2 run 47 at `baff6cb` (run 46 at `e999cd2` failed only on a stale pending row) | runs 48 and 49 at `9513a68` | signed off, SIGNOFF PASS for `hje-base` and `hje-r2` |
+| 1.1 | `c7c9ce0` | base run 45 at `d5a3c4d`, r2 run 47 at `baff6cb` (run 46 at `e999cd2` failed only on a stale pending row) | runs 48 and 49 at `9513a68` | base signed off (SIGNOFF PASS and every project check); r2 SIGNOFF PASS but the floorplan check missed (utilization 53.8%) |
 
 To rebuild release 1.1, clone this repository, check out `9513a68`, link
 build/ to an empty folder and run `make signoff THREADS=8 SIGNOFF_CORES=8`
@@ -156,8 +161,9 @@ GDS for both revisions from one netlist (SHA-256 `27c3a99c...` of
 build/hje/REV/synth.v in both), with its three ECO rounds and power
 recovery, the hand-off views and their model check, scan chains restitched
 along the clock trees and shifted in simulation, and the project's own
-checks, each shown failing on its bad input. Release 1.1 of both revisions
-is signed off (runs 45 to 49). r2's setup miss of run 43 (-2.0 ps at SS on
+checks, each shown failing on its bad input. Release 1.1 of base is
+signed off (runs 45 and 48); release 1.1 of r2 passed `signoff` (runs 47
+and 49) but missed the floorplan check's utilization band. r2's setup miss of run 43 (-2.0 ps at SS on
 `load_valid` to `loader.valid_sample`) came from the flow reading the
 constraints before the parasitics, so that its port budgets counted from a
 register picked on wire-free delays (13.9 ps before the mean `clk` arrival
@@ -176,7 +182,8 @@ Open:
 - r2's routed utilization is 53.8% in run 47, under the floorplan check's
   54% floor (target 56% +-2), since the restitching and the recovery took
   its cells from 6,510.6 to 6,036.5 um2; `make signoff REV=r2` fails on
-  that project check alone, after SIGNOFF PASS. Base's is 49.1%, inside
+  that project check alone, after SIGNOFF PASS, and it stands in
+  signoff/pending as `r2-1.1-utilization`. Base's is 49.1%, inside
   its 49% floor by 0.1 point. The outlines are kept as fixed at RTL freeze
   and nothing is padded (*Hash join engine plan*, section Outline).
 - Finding R10 is partly met: in base stage 2 bank 1 is -0.7 ps at SS and
