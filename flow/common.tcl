@@ -44,8 +44,9 @@ proc read_constraints {} {
 
 proc cell_census {label} {
   global report_dir
-  set counts [dict create total 0 flops 0 scan 0 SL 0 L 0 R 0 macros 0 taps 0]
+  set counts [dict create total 0 flops 0 scan 0 SL 0 L 0 R 0 macros 0 taps 0 spares 0]
   set area 0.0
+  set spare_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -58,7 +59,12 @@ proc cell_census {label} {
       continue
     }
     dict incr counts total
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {$area + $cell}]
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+      set spare_area [expr {$spare_area + $cell}]
+    }
     if {[regexp {^(DFF|SDF)} $name]} {
       dict incr counts flops
     }
@@ -70,12 +76,12 @@ proc cell_census {label} {
     }
   }
   set total [dict get $counts total]
-  set line [format "cells: %-10s %6d cells  flops %5d  scan %5d  SLVT %5.1f%%  LVT %5.1f%%  RVT %5.1f%%  area %8.1f um2  macros %d  taps %d" \
+  set line [format "cells: %-10s %6d cells  flops %5d  scan %5d  SLVT %5.1f%%  LVT %5.1f%%  RVT %5.1f%%  area %8.1f um2  macros %d  taps %d  spares %d (%.1f um2)" \
     $label $total [dict get $counts flops] [dict get $counts scan] \
     [expr {100.0 * [dict get $counts SL] / max($total, 1)}] \
     [expr {100.0 * [dict get $counts L] / max($total, 1)}] \
     [expr {100.0 * [dict get $counts R] / max($total, 1)}] \
-    $area [dict get $counts macros] [dict get $counts taps]]
+    $area [dict get $counts macros] [dict get $counts taps] [dict get $counts spares] $spare_area]
   puts $line
   set channel [open $report_dir/cells.txt a]
   puts $channel $line

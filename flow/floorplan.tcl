@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/$design/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 # Read the netlist
 read_views slow

@@ -28,7 +28,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	@grep -E 'cells$$|Chip area' $(BUILD_DIR)/synth_stat.txt
 
 $(BUILD_DIR)/floorplan.hash: FORCE $(BUILD_DIR)/synth.v
-	@$(STAMP) $@ $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan.tcl \
+	@$(STAMP) $@ $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan.tcl flow/spares.tcl \
 	  flow/$(DESIGN)/floorplan.tcl $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
@@ -42,7 +42,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 	@$(RUN) pdn $(OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl
 
 $(BUILD_DIR)/global_place.hash: FORCE $(BUILD_DIR)/pdn.odb
-	@$(STAMP) $@ $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan.tcl $(LIBRARY) $(SDC_FILES)
+	@$(STAMP) $@ $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(LIBRARY) $(SDC_FILES)
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
 	@$(RUN) global_place $(OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl

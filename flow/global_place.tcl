@@ -18,11 +18,18 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 puts "global_place: placed"
 
+unset_dont_touch [get_nets scan_en]
+
+# Add the spare cells
+# They go in after global placement, where the query finds the units, and
+# ahead of the stitcher, so that their flops join the chains.
+source flow/spares.tcl
+insert_spares $report_dir/spares.txt
+
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chains $report_dir/scan_chains.txt
 
 # Buffer the scan enable as a tree
-unset_dont_touch [get_nets scan_en]
 buffer_scan_enable scan_en BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 24
 
 # Join the new cells to the supplies

@@ -159,10 +159,10 @@ proc clock_network_insts {ports} {
   return $found
 }
 # Cells that keep their flavour
-# Registers, clock gates, the clock trees, hold and delay cells, tie cells and
-# the drivers of macro pins stay as they are.
+# Registers, clock gates, the clock trees, hold and delay cells, tie cells,
+# dont_touch cells (the spares) and the drivers of macro pins stay as they are.
 proc recover_candidate {inst} {
-  if {[dict exists $::clock_insts [$inst getName]]} {
+  if {[dict exists $::clock_insts [$inst getName]] || [$inst isDoNotTouch]} {
     return 0
   }
   set master [$inst getMaster]

@@ -29,18 +29,23 @@ if {[llength $stage_keys] != 3} {
 }
 
 # Size the core
-# The free area holds the routed cell area at the target utilization. Heights
-# snap to 2.16 um so that rows and the macros' M4 pins both sit on their
-# grids. Where 2.5:1 is too narrow for the macro row, the core keeps its area
-# and grows wider.
+# The free area holds the routed cell area and the spares at the target
+# utilization. Heights snap to 2.16 um so that rows and the macros' M4 pins
+# both sit on their grids, so the height is snapped first and the width
+# takes the area on the 0.216 um grid. Where that is too narrow for the
+# macro row, the core grows wider.
+set spare_clusters [expr {[llength $spare_regions] / 2 + [lindex $spare_grid 0] * [lindex $spare_grid 1] + 2}]
+set spare_area [expr {$spare_clusters * [spare_cluster_area]}]
+set outline_cell_area [expr {$routed_cell_area + $spare_area}]
+puts [format "floorplan: %d spare clusters, %.1f um2" $spare_clusters $spare_area]
 set bank_width [microns [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
 set directory_width [microns [[[ord::get_db] findMaster fakeram7_256x32] getWidth]]
 set group_width [expr {2 * $bank_width + $directory_width + $bank_channel + $directory_channel}]
 set row_width [expr {$west_strip + $east_strip + 3 * $group_width + 2 * $group_gap_min}]
 set free_area [expr {$outline_cell_area / $target_utilization}]
 set core_area [expr {$free_area + $macro_area}]
-set core_width [snap [expr {max(sqrt($core_area * $aspect_ratio), $row_width)}] 0.216]
-set core_height [snap [expr {$core_area / $core_width}] 2.16]
+set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] 2.16]
+set core_width [expr {max([snap [expr {$core_area / $core_height}] 0.216], [snap [expr {$row_width + 0.108}] 0.216])}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: scan netlist %.0f um2, outline cells %.0f um2, macros %.0f um2, row %.2f um, core %.2f x %.2f um (%.2f:1)" \

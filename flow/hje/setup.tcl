@@ -4,10 +4,10 @@
 set period_ps 909
 
 # Outline
-# The core is sized from the cell area of the routed trial outline, taps
-# included, since the tree, hold and repair buffers added 18% to the scan
-# netlist's area there.
-set outline_cell_area 6465.6
+# The core is sized from release 1.1's routed cell area in base, taps
+# included (6,053.3 + 120.1 um2), and the spare cells, whose area the
+# floorplan adds from the mix below (Hash join engine plan, section Outline).
+set routed_cell_area 6173.4
 set target_utilization 0.51
 set aspect_ratio 2.5
 set core_margin 2.16
@@ -17,6 +17,46 @@ set bank_channel 12.0
 set directory_channel 8.0
 set macro_halo 1.0
 set group_gap_min 1.0
+
+# Spare cells (Hash join engine plan, section Spare cells)
+# A cluster serves a change of about 20 gates and a few registers: each kind
+# with its count and the tie that holds its inputs, in the flavour that a
+# metal-only change must live with. Clusters sit on a grid of columns by
+# rows over the band, one in each strip beside the macro row, and one at
+# each region of registers below, kept the band margin clear of the macros.
+set spare_flavour L
+set spare_mix {
+  nand2 NAND2xp5 4 hi
+  nor2 NOR2xp33 4 lo
+  inv INVx1 4 lo
+  buf BUFx2 2 lo
+  aoi22 AOI22xp5 2 hi
+  oai22 OAI22xp5 2 lo
+  flop SDFHx1 2 lo
+}
+set spare_grid {8 3}
+set spare_band_margin 3.0
+set spare_regions {
+  axi_slave {registers.*_sample* registers.s_axi_* registers.*_check* registers.write_*}
+  axi_readout {registers.readout* registers.*_clear*}
+  stage1_control {stage1.queue.free_count* stage1.queue.full* stage1.queue.out_valid*
+    stage1.queue.read_slot* stage1.queue.write_slot* stage1.freeze* stage1.hold_full*
+    stage1.in_take* stage1.pair_active* stage1.c1_valid* stage1.c2_valid*}
+  stage1_counters {stage1.match_count* stage1.stall_count* stage1.probe_count*}
+  stage2_control {stage2.queue.free_count* stage2.queue.full* stage2.queue.out_valid*
+    stage2.queue.read_slot* stage2.queue.write_slot* stage2.freeze* stage2.hold_full*
+    stage2.in_take* stage2.pair_active* stage2.c1_valid* stage2.c2_valid*}
+  stage2_counters {stage2.match_count* stage2.stall_count* stage2.probe_count*}
+  stage3_control {stage3.queue.free_count* stage3.queue.full* stage3.queue.out_valid*
+    stage3.queue.read_slot* stage3.queue.write_slot* stage3.freeze* stage3.hold_full*
+    stage3.in_take* stage3.pair_active* stage3.c1_valid* stage3.c2_valid*}
+  stage3_counters {stage3.match_count* stage3.stall_count* stage3.probe_count*}
+  result_credits {result.credit* result.pending* result.in_take* result.peer_sample*
+    result.result_up* result.up_before* result.result_valid*}
+  load_parser {loader.header_* loader.segment_* loader.in_segment* loader.load_*
+    loader.write_index* loader.write_stage* loader.write_table* loader.first_sample*
+    loader.last_sample* loader.valid_sample* loader.tables_valid* loader.ready_before*}
+}
 
 # Second revision band and the pins kept out of it
 set r2_free_share 0.09
