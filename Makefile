@@ -107,7 +107,8 @@ FLOORPLAN_DB ?= $(BUILD_DIR)/place.odb
 check-floorplan: $(FLOORPLAN_DB)
 	@CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl | grep -E '^check: |passed'
 
-# Show that the check fails on a pin moved into the band
+# Show that the check fails on a pin moved into the band, and on a spare
+# gate input taken off its tie
 test-floorplan-check: $(BUILD_DIR)/place.odb
 	@mkdir -p $(BUILD_DIR)/tests
 	@CHECK_SOURCE=$< CHECK_DB=$(BUILD_DIR)/tests/pin_in_band.odb \
@@ -117,7 +118,16 @@ test-floorplan-check: $(BUILD_DIR)/place.odb
 	  echo "test: the check passed a pin in the band"; exit 1; fi
 	@grep -E '^check: FAIL' $(BUILD_DIR)/tests/pin_in_band.log
 	@grep -q '^check: FAIL r2_band_clear' $(BUILD_DIR)/tests/pin_in_band.log \
-	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
+	  && echo "test: pin_in_band failed r2_band_clear" || { echo "0 passed, 1 failed"; exit 1; }
+	@CHECK_SOURCE=$< CHECK_DB=$(BUILD_DIR)/tests/spare_open_input.odb \
+	  $(OPENROAD) tests/cases/spare_open_input.tcl | grep -E '^case: '
+	@if CHECK_DB=$(BUILD_DIR)/tests/spare_open_input.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/tests/spare_open_input.log; then \
+	  echo "test: the check passed a spare with an open input"; exit 1; fi
+	@grep -E '^check: FAIL' $(BUILD_DIR)/tests/spare_open_input.log
+	@[ "$$(grep -c '^check: FAIL' $(BUILD_DIR)/tests/spare_open_input.log)" -eq 1 ] \
+	  && grep -q '^check: FAIL spares .*spare_c00_nand20/A is open' $(BUILD_DIR)/tests/spare_open_input.log \
+	  && echo "2 passed, 0 failed" || { echo "1 passed, 1 failed"; exit 1; }
 
 # Project checks beside sign-off
 include scripts/checks.mk

@@ -328,6 +328,52 @@ dict for {root indices} $scan_chains {
 verdict chains [expr {![llength $broken] && $visited == $scan_flops}] \
   "$visited of $scan_flops scan flops on [llength [concat {*}[dict values $scan_chains]]] chains [lrange $broken 0 2]"
 
+# Check the spare cells
+# Every cluster of the plan's mix is there, FIRM, the gates and ties
+# dont_touch, every spare input held by its cluster's tie cell (the flops'
+# CLK, SE and SI aside, which must be connected), and no gate output used.
+set per_cluster 2
+foreach {kind cell count tie} $spare_mix {
+  incr per_cluster $count
+}
+set clusters [expr {[llength $spare_regions] / 2 + [lindex $spare_grid 0] * [lindex $spare_grid 1] + 2}]
+set spares 0
+set spare_problems {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spares
+  set master [[$inst getMaster] getName]
+  set flop [regexp {^(SDF|DFF)} $master]
+  regexp {^(spare_c\d+)_} $name -> cluster
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend spare_problems "$name is [$inst getPlacementStatus]"
+  }
+  if {!$flop && ![$inst isDoNotTouch]} {
+    lappend spare_problems "$name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[string match TIE* $master] || $flop} continue
+      if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        lappend spare_problems "$name/$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend spare_problems "$name/$pin is open"
+    } elseif {!($flop && $pin in {CLK SE SI}) && [$net getName] ni [list ${cluster}_lo ${cluster}_hi]} {
+      lappend spare_problems "$name/$pin is on [$net getName]"
+    }
+  }
+}
+set spare_expected [expr {$clusters * $per_cluster}]
+verdict spares [expr {$spares == $spare_expected && ![llength $spare_problems]}] \
+  [string trim "$spares of $spare_expected spare cells in $clusters clusters, [llength $spare_problems] problems [lrange $spare_problems 0 2]"]
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1
