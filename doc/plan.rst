@@ -294,9 +294,51 @@ restitching and power recovery, release 1.1*), and the base record run at
 ``46af02d``, which passed sign-off, routed 6,022.9 um2 of cells, 48.8%.
 Release 1.1 (flow at ``c7c9ce0``) routed 6,053.3 um2 in base, 49.1%, just
 within the floor, and 6,036.5 um2 in r2, 53.8% against r2's 56% +-2 (run
-record *Release 1.1 record runs*). The outline stays as fixed at RTL
-freeze and nothing is padded, so the floorplan check reports r2's miss
-until the outline is reopened.
+record *Release 1.1 record runs*). Nothing is padded, so r2's miss meant
+that the outline no longer fitted the netlist, and the outline is reopened
+for release 1.2.
+
+Release 1.2 sizes the outline again, from release 1.1's routed cell area
+in base (taps included) and the spare cells (section Spare cells), at 51%
+of the free area. The height snaps first, to the 2.16 um grid of the rows
+and the macros' M4 pins, and the width then takes the area on the 0.216 um
+grid, since snapping the width first and then the height would miss the
+area by up to 2.16 um of height. The table fixed at RTL freeze above is
+kept as the record of releases 1.0 and 1.1.
+
+=========================  =====================================  ============
+Item (release 1.2)         Arithmetic                             Result
+=========================  =====================================  ============
+Routed cells, taps (1.1)   6,053.3 + 120.1                        6,173.4 um2
+Spare cells                36 clusters x 1.954 um2                70.3 um2
+Cells to size for          6,173.4 + 70.3                         6,243.7 um2
+Free area at 51%           6,243.7 / 0.51                         12,242.6 um2
+Core area                  12,242.6 + 5,266.8                     17,509.4 um2
+Core height at 2.5:1       sqrt(17,509.4 / 2.5) = 83.69, on the   84.24 um
+                           2.16 um grid
+Core width                 17,509.4 / 84.24 = 207.85, on the      207.79 um
+                           0.216 um grid
+Core aspect                207.79 / 84.24                         2.47:1
+Free area on the grid      207.792 x 84.24 - 5,266.8              12,237.6 um2
+Die                        core and 2.16 um margin on each side   212.11 x 88.56 um
+Die area                   212.112 x 88.56                        18,784.6 um2
+Macro row                  125.4 + 3 x (12 + 8) + 8 + 12 + 2 x   207.40 um
+                           1.0 between groups at least
+Gap between groups         (207.79 - 205.4) / 2                   1.20 um
+``r2`` band                0.09 x 12,237.6 / 207.792              5.30 um
+``r2`` core                207.79 x (84.24 - 5.30), rows 78.84    207.79 x 78.94 um
+``r2`` die                 212.11 x (88.56 - 5.30)                212.11 x 83.26 um
+``r2`` utilization         6,243.7 / (207.792 x 78.94 - 5,266.8)  56.1%
+=========================  =====================================  ============
+
+The die area stays under the locked goal of 19,150 um2. The core loses
+4.1 um of width and keeps its height, so the west and east pins keep their
+heights, and the pins along the north and south edges move with the
+width (section Pins). The macro row still fits, with 1.20 um between
+groups, inside the 1 um halos on either side, where 3.25 um stood before.
+The taps follow the rows: the trial placement of the new outline put
+3,480 taps (101.5 um2) where release 1.1 had 4,120 (120.1 um2), since no
+row remains between two groups.
 
 The core's free area is 12,583 um2 on the placement grid, so the routed
 trial's cells fill 51.4% of it. The r2 band is 6.0% of the height, and r2
@@ -395,6 +437,103 @@ the lower edge. The rows fill 78.84 um of the 78.90 um core. The pin table
 doc/hje_r2_pins.csv comes from ``make pin-table REV=r2``, and
 ``make check-pins`` compares it with doc/hje_base_pins.csv.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the layout carries spare cells, so that a late functional
+fix can be made in the metal layers alone, with every cell of the base
+layers left where it is.
+
+*The change a cluster serves.* The logic most likely to change late is
+control: an AXI register or counter, a stage's freeze and queue credits,
+the result credit counter, the load parser. A typical fix there is a few
+gates of decode and gating and a register bit: an 8-bit compare against a
+constant with its enable is a tree of seven two-input gates and a few more
+of gating, and a sticky flag adds a register and its set and clear. A
+cluster holds that, 18 gates and 2 flip-flops. A 32-bit compare or a
+counter's saturation, about 31 to 40 gates and a register, takes two or
+three clusters. On the trial placement of the base outline, every point of
+the band had a cluster within 22 um (Manhattan), 99.8% of it two within
+30 um and 93% three within 30 um (the sites in reports/spares.txt against
+a 0.5 um raster of the band).
+
+*Mix.* Each cluster holds:
+
+==========================  =====  ===========================  ===========
+Kind                        Count  Inputs held by               Area (um2)
+==========================  =====  ===========================  ===========
+NAND2xp5                    4      TIEHI (output low)           0.233
+NOR2xp33                    4      TIELO (output high)          0.233
+INVx1                       4      TIELO                        0.175
+BUFx2                       2      TIELO                        0.146
+AOI22xp5                    2      TIEHI                        0.175
+OAI22xp5                    2      TIELO                        0.175
+SDFHx1 (scan flip-flop)     2      D and SI as below            0.729
+TIELOx1, TIEHIx1            1 + 1  (hold the others)            0.087
+Cluster                     22                                  1.954
+==========================  =====  ===========================  ===========
+
+NAND and NOR give any function; inverters and a buffer fix polarity and
+drive; an AOI22 or OAI22 makes a 2:1 mux or an XNOR bit with two
+inverters; the flip-flops carry new state. A fix that needs a constant
+takes it from the cluster's tie cells.
+
+*Threshold.* All spares are LVT (``_L``). The threshold is set by implant
+layers, which a metal-only change cannot touch, so a spare keeps the
+flavour it is placed with. LVT is the flavour that repair chose for 44% of
+the cells and is fast enough for a fix on a path near the 909 ps limit;
+SLVT would count against the SLVT share held by the project's check and
+leaks most; RVT would be too slow for such a path. The flip-flops are the
+design's own SDFHx1, also LVT.
+
+*Clock, scan and hold of the spare flip-flops.* The spare flip-flops hang
+on the clock tree from the start: each is a sink of the clock that most
+of the registers around it use (``clk``, or ``axi_clk`` at the AXI slave),
+connected before the tree is built, so that the tree builder balances
+them with their neighbours. A clock pin tied off and connected to a leaf
+net by the change would add a sink to the tree in the change itself,
+which the ``clock_tree`` item of sign-off's ``[frozen]`` check counts
+(its cells, places and sinks), load that leaf and shift its other
+registers, and leave the new register's skew unknown until then, where
+hold could be mended only with spare buffers. On the tree, the change
+leaves the tree as it was. The cost is clock power of 72 more sinks among
+9,750 registers, 0.7% of them. The spare flip-flops' SE is on
+``scan_en``, D is held low, and SI is left to the chain stitcher, so they
+sit on the scan chains (9,746 scan flip-flops on the eight chains) and a
+register added by a change is already scanned. Their clock pins are not
+dont_touch, since the tree builder stops on a dont_touch sink.
+
+*Budget.* 36 clusters of 22 cells: 792 cells and 70.3 um2, 1.2% of
+release 1.1's routed cell area. They are cells, so they count in the
+cell count and in utilization, and the outline is sized with them
+(section Outline). The flow's cell table lists them apart. Their number
+comes from the spread below, not from utilization.
+
+*Spread.* 24 clusters stand on a grid of 8 columns by 3 rows over the band
+above the macros (about 26 um by 12 um in base), kept 3 um clear of the
+macros' top edge and of the core's north edge; one stands in each of the
+west and east strips beside the macro row, at half its height; and ten
+stand at the centroid of the registers of a region likely to change: the
+AXI slave, the AXI read-out and clears, each stage's control and queue
+credits, each stage's counters, the result credits and the load parser.
+A region's centroid that falls in the macro row outside the strips moves
+up to the band's lower margin, so no cluster enters a macro's pin-access
+channel. The regions are found by query on the register names after
+global placement, so the clusters follow the units wherever the placer
+puts them.
+
+*Insertion.* ``flow/spares.tcl``, run in the global placement stage after
+``global_placement`` and before the chain stitcher, creates each cluster
+as ``spare_cNN_<kind><n>`` with its nets ``spare_cNN_lo`` and
+``spare_cNN_hi``, lays it in two adjacent rows on the site grid past any
+tap, and makes it FIRM; the gates, ties and tie nets are dont_touch, set
+after the supplies are joined. Legalization, repair and the tree place
+around them, the power recovery skips dont_touch cells, and the ECO
+rounds lock only PLACED cells, so the spares stay where they were put.
+``spare_*`` finds every one, and reports/spares.txt lists each cluster's
+site, region, clock and registers. The project's floorplan check holds
+the count, the FIRM status, the ties and the unused outputs.
+
 Pins
 ~~~~
 
@@ -419,8 +558,8 @@ North    ``axi_clk``, ``axi_rst_n``, ``s_axi_*``       108    Middle of the
 
 West and east pins stay below 90% of the base die height (79.7 um), and
 the pin script keeps them 1 um under that. The ``r2`` north edge lies at
-83.22 um, so the west and east pins keep about 4.5 um of clearance from the
-ceded band. The east edge carries 228 pins in 75.5 um, a pitch of 0.33 um,
+83.26 um in release 1.2 (83.22 um before), so the west and east pins keep
+about 4.5 um of clearance from the ceded band. The east edge carries 228 pins in 75.5 um, a pitch of 0.33 um,
 which is about seven M4 tracks. West and east pins are on M4,
 and north and south pins on M5. The south pins route north over the macros on
 M5 into the band. ``load_ready`` is placed at the east end of the load pins

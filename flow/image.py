@@ -34,6 +34,7 @@ OVERVIEW_COLOURS = {
     "die": 0x000000,
     "label": 0xffffff,
     "text": 0x000000,
+    "spare": 0xff00ff,
 }
 
 # Overview legend in columns: stages, shared units with their pins, other pins
@@ -42,7 +43,8 @@ LEGEND = [
      ("support", "clock, hold and repair")],
     [("probe", "probe input, west pins"), ("result", "result output, east pins"),
      ("load", "table load, south pins"), ("registers", "AXI registers, north pins")],
-    [("clock", "clock pins"), ("reset", "reset pins"), ("scan", "scan pins")],
+    [("clock", "clock pins"), ("reset", "reset pins"), ("scan", "scan pins"),
+     ("spare", "spare cells, ringed")],
 ]
 
 WIDTH = 1600
@@ -132,7 +134,9 @@ def draw_overview(title, boxes, png_file):
     # Draw the die and the cells
     top.shapes(layers["die"]).insert(outline(die, 2 * pixel))
     for group, box, label in boxes:
-        if group not in ("die", "macro") and not group.startswith("pin_"):
+        if group == "spare_cluster":
+            top.shapes(layers["spare"]).insert(outline(box, 1.5 * pixel))
+        elif group not in ("die", "macro") and not group.startswith("pin_"):
             top.shapes(layers[group]).insert(box)
 
     # Label each macro in two lines, read from below

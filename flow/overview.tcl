@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
     {^result\.} { dict set units $name result }
     {^loader\.} { dict set units $name load }
     {^registers\.} { dict set units $name registers }
+    {^spare_} { dict set units $name spare }
     {^_[0-9]+_} { lappend anonymous $inst }
     default { dict set units $name support }
   }
@@ -162,6 +163,27 @@ foreach {name unit} $units {
   puts $channel [box_line $unit [$inst getBBox]]
 }
 
+# Ring each spare cluster, a micron clear of its cells
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} continue
+  set box [$inst getBBox]
+  if {[dict exists $clusters $cluster]} {
+    lassign [dict get $clusters $cluster] x0 y0 x1 y1
+    dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set clear [ord::microns_to_dbu 1.0]
+dict for {cluster corners} $clusters {
+  lassign $corners x0 y0 x1 y1
+  puts $channel [format "spare_cluster %.3f %.3f %.3f %.3f %s" \
+    [ord::dbu_to_microns [expr {$x0 - $clear}]] [ord::dbu_to_microns [expr {$y0 - $clear}]] \
+    [ord::dbu_to_microns [expr {$x1 + $clear}]] [ord::dbu_to_microns [expr {$y1 + $clear}]] $cluster]
+}
+
 # Mark the pins by interface
 set pin_counts [dict create]
 foreach bterm [$block getBTerms] {
@@ -184,7 +206,7 @@ foreach bterm [$block getBTerms] {
 close $channel
 
 # Report the count in each colour
-foreach unit {stage1 stage2 stage3 probe result load registers support} {
+foreach unit {stage1 stage2 stage3 probe result load registers spare support} {
   set count [expr {[dict exists $counts $unit] ? [dict get $counts $unit] : 0}]
   set traced_count [expr {[dict exists $traced_counts $unit] ? [dict get $traced_counts $unit] : 0}]
   set by_name [expr {$count - $traced_count - ($unit eq "support" ? $untraced : 0)}]
@@ -192,5 +214,6 @@ foreach unit {stage1 stage2 stage3 probe result load registers support} {
     $unit $count $by_name $traced_count]
 }
 puts "overview: $untraced unnamed cells drive no unit and are drawn as support cells"
+puts "overview: [dict size $clusters] spare clusters ringed"
 puts "overview: left out [dict get $left_out fillers] fillers and [dict get $left_out taps] taps"
 puts "overview: pins [join [lmap {group count} $pin_counts { set _ "$group $count" }] {, }]"
