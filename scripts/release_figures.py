@@ -4,8 +4,10 @@
 Each column is given as LABEL=BUILD,SIGNOFF[,CHECK[,MAKELOG]]:
 
 - BUILD is the revision's build folder (build/hje/REV), whose
-  reports/hold_census.txt (make hold-census) and reports/tree_final.txt
-  (make finish) are read;
+  reports/hold_census.txt (make hold-census), reports/tree_final.txt
+  (make finish) and reports/cells.txt (the flow's cell table, whose last
+  eco_final line gives the spare cells; a table without the spares field
+  is from a layout without spares, counted 0) are read;
 - SIGNOFF is sign-off's folder of that revision (build/signoff/hje-REV), whose
   report.json gives cells, area, power, slack, clock and wire figures;
 - CHECK is the printed output of the project's floorplan check on the final
@@ -61,6 +63,19 @@ def census(build):
     return rows
 
 
+def spares(build):
+    text = read(f"{build}/reports/cells.txt")
+    lines = re.findall(r"^cells: eco_final .*$", text, re.M)
+    if not lines:
+        fail(f"no eco_final line in {build}/reports/cells.txt")
+    match = re.search(r"  spares (\d+) \(([\d.]+) um2\)$", lines[-1])
+    if not match:
+        if "spares" in lines[-1]:
+            fail(f"unread spares field in {build}/reports/cells.txt: {lines[-1]}")
+        return 0, 0.0
+    return int(match.group(1)), float(match.group(2))
+
+
 def tree(build):
     text = read(f"{build}/reports/tree_final.txt")
     match = re.search(r"^clk insertion over (\d+) registers: mean ([\d.]+) ps, min ([\d.]+) ps, "
@@ -111,8 +126,12 @@ def column(spec):
         return figures[name]
 
     values = {"label": label, "verdict": report.get("verdict", "none")}
-    values["Cells"] = f"{figure('placed_cells'):,}"
-    values["Cell area, um2"] = f"{figure('cell_area_um2'):,.1f}"
+    values["Die area"] = f"{figure('die_width_um'):.2f} x {figure('die_height_um'):.2f} um, {figure('die_area_um2'):,.1f} um2"
+    values["Core area"] = f"{figure('core_width_um'):.2f} x {figure('core_height_um'):.2f} um, {figure('core_area_um2'):,.1f} um2"
+    spare_count, spare_area = spares(build)
+    values["Cells, spares apart"] = f"{figure('placed_cells') - spare_count:,}"
+    values["Spare cells"] = f"{spare_count:,}, {spare_area:.1f} um2"
+    values["Cell area, um2 (spares included)"] = f"{figure('cell_area_um2'):,.1f}"
     rows = census(build)
     for name, title in CENSUS_CLASSES:
         count, area = rows[name]
