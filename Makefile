@@ -10,7 +10,7 @@ include flow/flow.mk
 
 .PHONY: synth floorplan pdn global-place place ir ci-place ci-checks check-floorplan \
   test-floorplan-check clock global-route route eco eco-hold eco-final recover finish views test-model-check \
-  copy-views pin-table hold-census overview scene-trial port-reference
+  copy-views pin-table hold-census overview scene-trial port-reference spare-report
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -28,6 +28,11 @@ recover: $(BUILD_DIR)/recover.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/tree_final.txt
 hold-census: $(BUILD_DIR)/reports/hold_census.txt
 overview: $(BUILD_DIR)/overview.png
+
+# List the spare cells of the final layout, and print their cluster table
+spare-report: $(BUILD_DIR)/final.odb
+	@$(OPENROAD) -log $(LOG_DIR)/spare_report.log flow/spare_report.tcl | grep -E '^spare_report: '
+	@python3 scripts/spare_table.py $(BUILD_DIR)/reports/spares.txt $(BUILD_DIR)/reports/spare_cells.txt
 
 # Write the hand-off views and hold each timing model to the block's own timing
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/block_$(corner).txt)

@@ -48,18 +48,25 @@ doc/hje_base_pins.csv and doc/hje_r2_pins.csv give every pin.
 Ports                       Edge   Pins   Position
 ==========================  =====  =====  ===========================================
 ``probe_*``                 West   130    x 0.120, y 3.468 to 78.396
-``result_*``                East   228    x 216.096, y 3.324 to 78.540
-``load_*``                  South  68     y 0.120, x 10.860 to 106.380
-``rst_n``, ``clk``          South  2      y 0.120, x 107.484 and 108.252
-``scan_*``                  South  17     y 0.120, x 142.092 to 200.220
-``s_axi_*``                 North  106    x 65.244 to 150.972
-``axi_clk``, ``axi_rst_n``  North  2      x 107.724 and 108.492
+``result_*``                East   228    x 211.992, y 3.324 to 78.540
+``load_*``                  South  68     y 0.120, x 10.860 to 104.364
+``rst_n``, ``clk``          South  2      y 0.120, x 105.420 and 106.188
+``scan_*``                  South  17     y 0.120, x 137.964 to 196.140
+``s_axi_*``                 North  106    x 64.044 to 148.092
+``axi_clk``, ``axi_rst_n``  North  2      x 105.660 and 106.428
 ==========================  =====  =====  ===========================================
 
-The base die is 216.216 x 88.560 um and the ``r2`` die 216.216 x 83.220 um,
-with the same origin. In ``r2`` a band of 5.34 um along the north edge, 9% of
+Release 1.2 re-sized the outline to the netlist (*Hash join engine plan*,
+section Outline): the die is 4.1 um narrower than in releases 1.0 and 1.1
+(216.216 um) and as high, so the west and east pins keep their heights,
+the east pins move 4.1 um west with the edge, and the north and south pins
+keep their order and spacing rules at new x positions. A chip built around
+release 1.1 must move its east neighbour and its north and south wires.
+
+The base die is 212.112 x 88.560 um and the ``r2`` die 212.112 x 83.260 um,
+with the same origin. In ``r2`` a band of 5.30 um along the north edge, 9% of
 the base block's free area, belongs to the decompression block. Only the
-north edge changes: its pins move down with it from y 88.440 to y 83.100, and
+north edge changes: its pins move down with it from y 88.440 to y 83.140, and
 keep their order and x positions. The west, south and east pins have the same
 coordinates in both revisions. The west and east pins end below 78.6 um, so
 no pin of either revision lies in the band, and either revision fits the same
