@@ -160,20 +160,112 @@ signoff`` shifts a pattern through every chain of the final netlist. It
 passed on all eight chains of both revisions in release 1.1 (runs 45 and
 47, chains in tree order) and in release 1.0 (chains stitched by
 location). Fault patterns for the chip's tester must follow the order of
-the layout that they test.
+the layout that they test. From release 1.2 the chains also hold the 72
+spare flip-flops (70 on ``clk``, 2 on ``axi_clk``), ten more on chain 0
+and chains 1 to 6 each and two more on chain 7 than in release 1.1.
 
 =======  =========  =========  ================  =================  ==========
 Chain    Domain     Registers  Input             Output             Output
 =======  =========  =========  ================  =================  ==========
-0        clk        1,367      ``scan_in[0]``    ``scan_out[0]``    Inverted
-1 to 6   clk        1,368      ``scan_in[1:6]``  ``scan_out[1:6]``  True
-7        axi_clk    99         ``scan_in[7]``    ``scan_out[7]``    Inverted
+0        clk        1,377      ``scan_in[0]``    ``scan_out[0]``    Inverted
+1 to 6   clk        1,378      ``scan_in[1:6]``  ``scan_out[1:6]``  True
+7        axi_clk    101        ``scan_in[7]``    ``scan_out[7]``    Inverted
 =======  =========  =========  ================  =================  ==========
 
 The scan ports keep the probe link's 360 ps budget in both modes. A shift
 leaves the engine's state undefined, so assert ``rst_n`` and ``axi_rst_n``
 after it. Tie ``scan_en`` to 0 in functional use, as the functional timing
 models assume.
+
+Spare cells
+-----------
+
+From release 1.2 each revision carries 36 clusters of spare cells, 792
+cells and 70.3 um2 in all, for a late functional fix made in the metal
+layers alone (*Hash join engine plan*, section Spare cells). Every cluster
+holds the same 22 LVT cells, laid in two adjacent rows and fixed (FIRM):
+
+==========================  =====  ==========================================
+Cell                        Count  Held by
+==========================  =====  ==========================================
+NAND2xp5_ASAP7_75t_L        4      both inputs on the cluster's TIEHI
+NOR2xp33_ASAP7_75t_L        4      both inputs on the cluster's TIELO
+INVx1_ASAP7_75t_L           4      TIELO
+BUFx2_ASAP7_75t_L           2      TIELO
+AOI22xp5_ASAP7_75t_L        2      all inputs on TIEHI
+OAI22xp5_ASAP7_75t_L        2      all inputs on TIELO
+SDFHx1_ASAP7_75t_L          2      D on TIELO, SE on ``scan_en``, SI and QN
+                                   on a scan chain, CLK on the clock tree
+TIELOx1_ASAP7_75t_L,        1 + 1  drive ``spare_cNN_lo`` and
+TIEHIx1_ASAP7_75t_L                ``spare_cNN_hi``
+==========================  =====  ==========================================
+
+In both revisions: 144 NAND2, 144 NOR2, 144 INV, 72 BUF, 72 AOI22, 72
+OAI22, 72 flip-flops, 36 TIELO and 36 TIEHI. Each cell is named
+``spare_cNN_<kind><n>`` (``spare_c00_nand20``, ``spare_c12_flop1``,
+``spare_c05_tiehi``), so ``spare_*`` finds them all. Ten clusters sit at
+the registers of the logic most likely to change, 24 on a grid of 8
+columns by 3 rows over the band above the macros, and one in each strip
+beside the macro row. The table gives each cluster's centre in the
+release 1.2 layouts, from ``make spare-report`` (scripts/spare_table.py
+on the layout's spare cells); a cluster spans about 3.7 x 0.54 um.
+
+=========  ===============  =======  ================  ==============
+Cluster    Serves           Clock    Base centre (um)  r2 centre (um)
+=========  ===============  =======  ================  ==============
+spare_c00  axi slave        axi_clk  107.2, 84.8       103.1, 79.4
+spare_c01  axi readout      clk      96.6, 80.5        92.6, 75.9
+spare_c02  stage1 control   clk      62.8, 64.0        53.2, 60.5
+spare_c03  stage1 counters  clk      76.3, 78.3        58.8, 74.8
+spare_c04  stage2 control   clk      114.7, 69.7       105.2, 64.8
+spare_c05  stage2 counters  clk      75.7, 77.5        60.6, 74.5
+spare_c06  stage3 control   clk      166.1, 65.9       165.8, 61.8
+spare_c07  stage3 counters  clk      91.0, 77.2        73.6, 76.1
+spare_c08  result credits   clk      100.7, 75.9       85.9, 70.2
+spare_c09  load parser      clk      59.6, 66.4        60.7, 64.0
+spare_c10  grid 0 0         clk      15.8, 53.5        15.8, 52.4
+spare_c11  grid 0 1         clk      41.8, 53.5        41.8, 52.4
+spare_c12  grid 0 2         clk      67.7, 53.5        67.7, 52.4
+spare_c13  grid 0 3         clk      93.7, 53.5        93.7, 52.4
+spare_c14  grid 0 4         clk      119.7, 53.5       119.7, 52.4
+spare_c15  grid 0 5         clk      145.7, 53.5       145.7, 52.4
+spare_c16  grid 0 6         clk      171.6, 53.5       171.6, 52.4
+spare_c17  grid 0 7         clk      197.6, 53.5       197.6, 52.4
+spare_c18  grid 1 0         clk      15.8, 65.3        15.8, 62.6
+spare_c19  grid 1 1         clk      41.8, 65.3        41.8, 62.6
+spare_c20  grid 1 2         clk      67.7, 65.3        67.7, 62.6
+spare_c21  grid 1 3         clk      93.7, 65.3        93.7, 62.6
+spare_c22  grid 1 4         clk      119.7, 65.3       119.7, 62.6
+spare_c23  grid 1 5         clk      145.7, 65.3       145.7, 62.6
+spare_c24  grid 1 6         clk      171.6, 65.3       171.6, 62.6
+spare_c25  grid 1 7         clk      197.6, 65.3       197.6, 62.6
+spare_c26  grid 2 0         clk      15.8, 77.5        15.8, 72.9
+spare_c27  grid 2 1         clk      41.8, 77.5        41.8, 72.9
+spare_c28  grid 2 2         clk      67.7, 77.5        67.7, 72.9
+spare_c29  grid 2 3         clk      94.2, 77.5        93.7, 72.9
+spare_c30  grid 2 4         clk      119.7, 77.5       119.7, 72.9
+spare_c31  grid 2 5         clk      145.7, 77.5       145.7, 72.9
+spare_c32  grid 2 6         clk      171.6, 77.5       171.6, 72.9
+spare_c33  grid 2 7         clk      197.6, 77.5       197.6, 72.9
+spare_c34  west strip       clk      6.8, 23.2         6.8, 23.2
+spare_c35  east strip       clk      204.6, 23.2       204.6, 23.2
+=========  ===============  =======  ================  ==============
+
+The spare flip-flops clock from the clock their neighbours use and are
+already sinks of the tree, balanced with them; they count in the chain
+lengths above. The other spares are dont_touch, and no spare output drives
+anything. The project's floorplan check holds all of this on every built
+layout.
+
+A metal-only fix takes the spares nearest the change: it disconnects the
+inputs it needs from the cluster's tie net and connects them, and the
+spare's output, to the functional nets, in metal and vias only; a spare
+flip-flop's D takes its new input, and its QN keeps feeding the next scan
+flip-flop besides its new loads. Only the changed nets are rerouted, every
+cell stays where it is, and the clock tree keeps its cells and sinks, so
+a ``[frozen]`` comparison with the release's database holds the base
+layers and the tree. A constant comes from the cluster's TIEHI or TIELO.
+Spare inputs that the fix does not use stay on their ties.
 
 Views
 -----
