@@ -48,6 +48,60 @@ foreach corner {slow fast} {
 }
 report_timing_summary eco_final_before
 
+# Split signal nets whose loads are over the slew limit at either corner
+# The first two rounds strengthen drivers on their own timing, which left
+# loads over Liberty's 320 ps at FF on both layouts of release 1.2's first
+# build: in r2 a repair buffer's 87 loads on a 7.3 kohm net read 306 ps at
+# SS and 320.3 ps at FF, while its driver's own edge was 24 ps, so a
+# stronger driver would not have helped. The loads further from the driver
+# than the middle one take a buffer at their centroid; sizing below then
+# times the paths through it.
+set slew_limit_ps [expr {320.0 * (1.0 - $eco_slew_margin / 100.0)}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    lappend loads [list $iterm $name]
+  }
+  if {$worst <= $slew_limit_ps} continue
+  if {$driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock]} {
+    puts [format "eco_final: %s has loads at %.1f ps and no driver cell to split from" [$net getName] $worst]
+    continue
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set far {}
+  foreach load $loads {
+    lassign [[lindex $load 0] getAvgXY] -> x y
+    lappend far [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [lindex $load 1]]
+  }
+  set far [lrange [lsort -integer -index 0 $far] [expr {[llength $far] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  insert_buffer -load_pins [lmap entry $far { lindex $entry 3 }] -buffer_cell $eco_slew_buffer \
+    -location [list $x $y] -buffer_name eco3_slew_$split -net_name eco3_slew_net_$split
+  puts [format "eco_final: %s loads at %.1f ps, %d of %d loads behind eco3_slew_%d at %.1f %.1f um" \
+    [$net getName] $worst [llength $far] [llength $loads] $split $x $y]
+  incr split
+}
+puts "eco_final: $split nets split for slew"
+
 # Size cells on setup paths under the margin
 repair_timing -setup -setup_margin $eco_final_setup_margin_ps -repair_tns 100 -max_passes 10 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal

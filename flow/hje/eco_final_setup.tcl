@@ -7,3 +7,6 @@
 # nets moves arrivals by less than the 5 ps of the setup margin.
 set eco_final_setup_margin_ps 5
 set eco_final_hold_margin_ps 3
+
+# Buffer that takes the far half of a net's loads over the slew limit
+set eco_slew_buffer BUFx12f_ASAP7_75t_L
