@@ -534,6 +534,16 @@ rounds lock only PLACED cells, so the spares stay where they were put.
 site, region, clock and registers. The project's floorplan check holds
 the count, the FIRM status, the ties and the unused outputs.
 
+*Sign-off.* The spares need no entry in signoff/hje.toml: with them in
+place, sign-off's structure check found no constant output or unread input
+beyond those already listed (a spare's output is unused, not constant at a
+port), its equivalence check proved the final netlist equal to the
+synthesized one with ``scan_en`` at 0 (a spare flip-flop drives only the
+next scan input), and its crossings check found no new crossing (run
+record *Release 1.2: spare cells and the re-sized outline*). The scan
+shift and four-state checks still pass, with the spare flip-flops on the
+chains.
+
 Pins
 ~~~~
 
