@@ -322,8 +322,8 @@ Core aspect                207.79 / 84.24                         2.47:1
 Free area on the grid      207.792 x 84.24 - 5,266.8              12,237.6 um2
 Die                        core and 2.16 um margin on each side   212.11 x 88.56 um
 Die area                   212.112 x 88.56                        18,784.6 um2
-Macro row                  125.4 + 3 x (12 + 8) + 8 + 12 + 2 x   207.40 um
-                           1.0 between groups at least
+Macro row                  125.4 + 3 x 20 + 20 + 2 x 1.0 (the     207.40 um
+                           least gap between groups)
 Gap between groups         (207.79 - 205.4) / 2                   1.20 um
 ``r2`` band                0.09 x 12,237.6 / 207.792              5.30 um
 ``r2`` core                207.79 x (84.24 - 5.30), rows 78.84    207.79 x 78.94 um

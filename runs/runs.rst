@@ -59,6 +59,10 @@ Run    Record                        Stage reached     WNS (ps)   TNS (ps)      
 47     release_04_record_runs, r2    sign-off          +6.0       0                +3.4     0         0      6,037
 48     release_04_record_runs, base  release           +5.5       0                +4.2     0         0      6,053
 49     release_04_record_runs, r2    release           +6.0       0                +3.4     0         0      6,037
+50     release_05_spares_outline,    sign-off, failed  +7.1       0                +4.0     0         0      6,114
+       base
+51     release_05_spares_outline,    sign-off, failed  +9.3       0                +4.0     0         0      6,100
+       r2
 =====  ============================  ================  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -123,3 +127,10 @@ and 47, the same r2 layout; 46 failed only on a stale pending row) and the
 release runs (48, 49), with the flow at ``c7c9ce0``, base on 8 threads and
 r2 on 6 side by side; hold is the worst of the three corners and overflow
 that of the global route stage.
+
+Runs 50 and 51 are release 1.2's first build, base on 8 threads and r2 on
+6 side by side from clean clones at ``51779c0``, with the whole sign-off
+and the project's checks; both failed on slew (run record *Release 1.2:
+spare cells and the re-sized outline*), and their record lines were not
+committed. Hold is the worst of the three corners, overflow that of the
+global route stage.
