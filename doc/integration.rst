@@ -157,8 +157,8 @@ chain leaf by leaf along the tree, so that most links join two flip-flops
 on one leaf. ``make clock`` writes the order of each chain, from ``scan_in`` to
 ``scan_out``, to build/hje/REV/reports/scan_chains_clock.txt, and ``make
 signoff`` shifts a pattern through every chain of the final netlist. It
-passed on all eight chains of both revisions in release 1.1 (runs 45 and
-47, chains in tree order) and in release 1.0 (chains stitched by
+passed on all eight chains of both revisions in release 1.2 (runs 52 and
+53) and release 1.1 (runs 45 and 47), chains in tree order, and in release 1.0 (chains stitched by
 location). Fault patterns for the chip's tester must follow the order of
 the layout that they test. From release 1.2 the chains also hold the 72
 spare flip-flops (70 on ``clk``, 2 on ``axi_clk``), ten more on chain 0
@@ -322,8 +322,8 @@ missing arc or a line that it cannot read, and ``make test-model-check``
 shows it failing on a model with one changed arc.
 
 The views in views/base and views/r2 were written by ``make views`` from
-the layouts of release 1.1, which the flow built at ``c7c9ce0`` (runs 45
-and 47), and committed with them.
+the layouts of release 1.2, which the flow built at ``61f1133`` (runs 52
+and 53), and committed with them.
 Sign-off's ``rebuilt`` check holds them equal to the views that ``make views``
 builds, so after a new layout you copy them with ``make copy-views`` (with
 ``REV=r2`` for the second revision).
@@ -331,37 +331,37 @@ builds, so after a new layout you copy them with ``make copy-views`` (with
 Figures
 -------
 
-The figures below come from ``make views`` and, for the drop, from the
-whole sign-off run (``make signoff``), on the release 1.1 layouts that the
-flow built at ``c7c9ce0``: base on 8 threads (run 45) and ``r2`` on 6
-(run 47), both SIGNOFF PASS and released in runs 48 and 49. The committed
-views are those of these two layouts. Insertion is the mean with the range
-over the clock pins in parentheses.
+The figures below come from ``make views`` (its block timing and clock
+pin window) and, for the drop, from the whole sign-off run (``make
+signoff``), on the release 1.2 layouts that the flow built at ``61f1133``:
+base on 8 threads (run 52) and ``r2`` on 6 (run 53), both SIGNOFF PASS.
+The committed views are those of these two layouts. Insertion is the
+block's clock tree arc to its registers on the rising edge: the mean, with
+the range in parentheses.
 
 ==========================================  =======================  =======================
-Figure                                      Base (run 45)            ``r2`` (run 47)
+Figure                                      Base (run 52)            ``r2`` (run 53)
 ==========================================  =======================  =======================
-``clk`` insertion at SS                     239.1 (200.0 to 309.0)   252.8 (208.1 to 305.3)
-``clk`` insertion at TT                     180.8 (150.6 to 250.4)   190.9 (156.4 to 240.0)
-``clk`` insertion at FF                     148.7 (123.5 to 218.8)   156.8 (127.5 to 205.6)
-``axi_clk`` insertion at SS                 271.4 (261.5 to 281.2)   284.2 (276.6 to 292.6)
-``axi_clk`` insertion at TT                 199.7 (191.9 to 207.1)   209.4 (203.8 to 215.8)
-``axi_clk`` insertion at FF                 158.0 (151.1 to 164.1)   166.0 (161.5 to 171.1)
-``axi_clk`` pin edge after ``clk``'s        -14.2 to +5.5            -18.4 to +6.5
-Clock to output, latest at SS               609.7 (``scan_*``)       590.3 (``scan_*``)
-Clock to output, earliest at FF             213.7 (``s_axi_*``)      221.6 (``s_axi_*``)
-Early clock to output under the model's     up to 30.9 at SS         up to 29.2 at SS
-Static drop, worst rail (VSS)               0.61% (4.29 mV)          0.80% (5.62 mV)
-Drop left to the chip                       2.39% (16.7 mV)          2.20% (15.4 mV)
+``clk`` insertion at SS                     229.1 (196.6 to 267.3)   228.4 (197.1 to 276.8)
+``clk`` insertion at TT                     173.2 (148.6 to 209.5)   172.5 (146.4 to 217.6)
+``clk`` insertion at FF                     142.5 (121.6 to 177.9)   141.8 (118.3 to 188.8)
+``axi_clk`` insertion at SS                 250.5 (243.4 to 258.4)   253.6 (244.8 to 263.6)
+``axi_clk`` insertion at TT                 185.0 (179.8 to 190.9)   186.5 (179.7 to 194.3)
+``axi_clk`` insertion at FF                 147.0 (143.0 to 151.8)   147.5 (141.6 to 154.2)
+``axi_clk`` pin edge after ``clk``'s        -14.7 to +5.2            -10.8 to +9.6
+Clock to output, latest at SS               587.5 (``load_ready``)   588.7 (``scan_out[0]``)
+Clock to output, earliest at FF             204.2 (``s_axi_*``)      203.1 (``s_axi_*``)
+Early clock to output under the model's     up to 26.2 at SS         up to 28.0 at SS
+Static drop, worst rail                     1.55% (10.8 mV)          1.21% (8.5 mV)
+Drop left to the chip                       1.45% (10.2 mV)          1.79% (12.5 mV)
 Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,658 at each
                                             corner                   corner
 ==========================================  =======================  =======================
 
 Times are in ps. The clock to output of each interface at each corner is
-printed by ``make views``. In base the latest clock to output is on
-``scan_*`` from ``axi_clk``'s chain, in ``r2`` on ``scan_*`` from a ``clk``
-chain; ``load_*`` gives 547.8 ps in base and 579.8 ps in ``r2``. The row
-of the ``axi_clk`` pin edge is the window, over every corner, in which the
-crossings between the two clocks inside the block keep their setup and
-hold slack: ``axi_clk`` may reach the block's pin at most 5.5 ps (base) or
-6.5 ps (``r2``) after ``clk``'s edge, so balance it slightly early.
+printed by ``make views``. The row of the ``axi_clk`` pin edge is the
+window, over every corner, in which the crossings between the two clocks
+inside the block keep their setup and hold slack: ``axi_clk`` may reach
+the block's pin at most 5.2 ps (base) or 9.6 ps (``r2``) after ``clk``'s
+edge, so balance it slightly early. Release 1.1's figures (runs 45 and 47)
+are in this document as committed at ``9513a68``.

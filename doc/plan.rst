@@ -430,6 +430,10 @@ the south edge, and the band above it narrows to 37.6 um. Macros and the clock
 tree may move, but the west, south and east pins keep their coordinates, and
 the AXI4-Lite pins keep their order and x positions on the new north edge.
 
+The figures of this section are those of the RTL-freeze outline of
+releases 1.0 and 1.1; release 1.2's band is 5.30 um over a 207.79 um core
+(section Outline, second table), and the same script builds it.
+
 The floorplan script builds ``r2`` from the base outline (``REV=r2``): it
 sizes the base core, cedes 0.09 x (17,850 - 5,267) / 211.90 = 5.34 um at the
 north edge, and places every pin from the base outline, the north pins on

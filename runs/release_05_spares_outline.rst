@@ -99,3 +99,67 @@ The static drop rose from 0.61% to 2.00% in base (limit 3%). The worst
 node is at the foot of stage 3's wide channel (x 155.5, y 44.28 um, the
 first row above the macro row), where the macro clock buffer of stage 3
 bank 0 and a clock trunk buffer sit; the cause was not read further.
+
+Runs 52 to 55: release 1.2
+--------------------------
+
+Each revision was built again from a clean clone of main at ``61f1133``
+with build/ linked to an empty folder, base with ``THREADS=8
+SIGNOFF_CORES=8`` and r2 with ``THREADS=6 SIGNOFF_CORES=6``, side by side,
+by ``make finish views copy-views`` and ``make signoff
+SIGNOFF_FLAGS=--record``. Each revision's views were committed to main
+(``17df655`` for base, ``5950c76`` for r2) and pulled into its clone ahead
+of its sign-off run. Up to the detailed route both builds repeated runs 50
+and 51 figure for figure (the flow repeats at a fixed thread count, and
+``61f1133`` changes only the ECO rounds). CI (``make ci``) passed at
+``61f1133`` in a clean clone with an empty HOME beside the two builds, 12
+steps in about 7 minutes.
+
+In the ECO rounds, base now resized no clock driver (10 in run 50), no
+trunk was routed again, and the hold round delayed no endpoint (102 in run
+50); the last round split no net. In r2 the last round split ``net1643``
+(loads at 327.2 ps in the round's own timing, 43 of 86 loads behind
+``eco3_slew_0`` in the east strip).
+
+Base (run 52) and r2 (run 53) read SIGNOFF PASS, 29 checks passed each,
+and ``make signoff`` exited 0 on both: every project check passed.
+
+======================================  ==================  ==================
+Figure (sign-off, record run)           Base, run 52        r2, run 53
+======================================  ==================  ==================
+Setup WNS SS / TT / FF                  +5.2 / +43.1 /      +9.0 / +60.3 /
+                                        +61.5 ps            +83.6 ps
+Hold WNS SS / TT / FF                   +22.7 / +12.2 /     +16.0 / +10.7 /
+                                        +4.4 ps             +4.1 ps
+Shift mode setup at SS                  +8.49 ns            +8.47 ns
+Cells, of them spares                   32,981, 792         32,975, 792
+Taps                                    3,480               3,360
+Cell area (spares included)             6,096.6 um2         6,097.5 um2
+Routed utilization (project check)      50.6% (51 +-2)      55.7% (56 +-2)
+Band in the r2 outline                  60.5%               60.0% (limit 65%)
+Hold and delay cells (census)           1,127, 114.5 um2    1,076, 109.6 um2
+Power at TT, workload; leakage          75.55; 1.210 mW     75.68; 1.211 mW
+Static drop, worst rail                 1.55% (10.8 mV)     1.21% (8.5 mV)
+Port registers, worst from the mean     25.4 ps             21.1 ps
+Die area                                18,785 um2          17,660 um2
+Flow minutes, synthesis to GDS          64.9                86.0
+SLVT share (project check)              2.14%               2.22%
+Scan shift (project check)              8 of 8 chains       8 of 8 chains
+Timing models (project check)           1,658 of 1,658      1,658 of 1,658
+                                        arcs each corner    arcs each corner
+======================================  ==================  ==================
+
+The spare cells were where the flow put them: ``make spare-report`` on
+both final databases gave the same 36 cluster centres as the global route
+databases of runs 50 and 51 (FIRM cells do not move), and the floorplan
+check's spares item passed (792 of 792, no problem). The README's table
+*Release 1.2 against release 1.1* gives every figure of both revisions
+beside release 1.1, from ``scripts/release_figures.py``.
+
+``da2457b`` commits the record (runs/signoff.csv), the pictures, and the
+emptied pending list (r2's release 1.1 utilization row, met now). The
+release runs, ``signoff run signoff/hje.toml --release -D rev=base -j 8``
+(run 54) and ``-D rev=r2 -j 6`` (run 55), ran at that commit in the same
+clones on the same builds: SIGNOFF PASS for ``hje-base`` and ``hje-r2``,
+30 checks passed on each (the record check 18 of 18 items), with an empty
+pending list. Release 1.2 is signed off for both revisions.

@@ -63,6 +63,14 @@ Run    Record                        Stage reached     WNS (ps)   TNS (ps)      
        base
 51     release_05_spares_outline,    sign-off, failed  +9.3       0                +4.0     0         0      6,100
        r2
+52     release_05_spares_outline,    sign-off          +5.2       0                +4.4     0         0      6,097
+       base
+53     release_05_spares_outline,    sign-off          +9.0       0                +4.1     0         0      6,098
+       r2
+54     release_05_spares_outline,    release           +5.2       0                +4.4     0         0      6,097
+       base
+55     release_05_spares_outline,    release           +9.0       0                +4.1     0         0      6,098
+       r2
 =====  ============================  ================  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -134,3 +142,8 @@ and the project's checks; both failed on slew (run record *Release 1.2:
 spare cells and the re-sized outline*), and their record lines were not
 committed. Hold is the worst of the three corners, overflow that of the
 global route stage.
+
+Runs 52 to 55 are release 1.2: the whole sign-off with the project's
+checks and the record (base 52, r2 53) from clean clones with empty
+folders, the flow at ``61f1133``, base on 8 threads and r2 on 6 side by
+side, and the release runs (54, 55) at ``da2457b`` on the same builds.

@@ -14,32 +14,39 @@ times it flat and no flat-timing script across a hierarchy is needed.
 
 ![r2 layout by unit](doc/images/hje_r2_overview.png)
 
-The pictures show the final layouts of release 1.1 (flow at `c7c9ce0`,
-runs 45 and 47, `make overview` and `make overview REV=r2`) without their
+The pictures show the final layouts of release 1.2 (flow at `61f1133`,
+runs 52 and 53, `make overview` and `make overview REV=r2`) without their
 wiring: the nine macros in a row on the south edge, one group per stage
-from west to east, the cells coloured by unit, and the pins on the die
-edge; r2 cedes a 5.34 um band along the north edge. The routed pictures of
-both revisions are doc/images/hje_base.png and doc/images/hje_r2.png.
+from west to east, the cells coloured by unit, the 36 spare-cell clusters
+ringed in magenta, and the pins on the die edge; r2 cedes a 5.30 um band
+along the north edge. The routed pictures of both revisions are
+doc/images/hje_base.png and doc/images/hje_r2.png.
 
-Release 1.1 is release 1.0's design (the RTL is unchanged) with a new
-flow: the scan chains restitched along the clock trees, a power recovery
-stage on the closed layout, a converging macro tap search, and the
-constraints read after the layout's parasitics, so that the port budgets
-count from the register that sign-off picks. Both revisions were built
-with the flow at `c7c9ce0`, and the whole sign-off with the record read
-SIGNOFF PASS for `hje-base` (run 45, 29 passed) and `hje-r2` (run 47, 29
-passed). The release runs (`signoff run signoff/hje.toml --release`, with
-`-D rev=r2`, at commit `9513a68`, which adds that record, runs 48 and 49)
-read SIGNOFF PASS for both, 30 checks passed on each, with an empty pending
-list (run record *Release 1.1 record runs*).
+Release 1.2 is the signed-off release of both revisions. It is release
+1.1's design (the RTL, the bench and its vectors are unchanged) with 36
+clusters of spare cells for metal-only changes (792 LVT cells, 70.3 um2,
+placed and fixed by a flow step after global placement; *Hash join engine
+plan*, section Spare cells, and *Integration notes*, section Spare cells)
+and an outline re-sized from release 1.1's routed cell area and the spares
+at 51% (core 207.79 x 84.24 um, die 212.11 x 88.56 um, 18,785 um2; section
+Outline below). Both revisions were built with the flow at `61f1133` from
+clean clones with build/ linked to empty folders, base on 8 threads and r2
+on 6 side by side, and `make signoff SIGNOFF_FLAGS=--record` read SIGNOFF
+PASS with every project check passed for `hje-base` (run 52, 29 passed,
+routed utilization 50.6%) and `hje-r2` (run 53, 29 passed, 55.7%). The
+release runs (`signoff run signoff/hje.toml --release`, with `-D
+rev=r2`, at `da2457b`, which adds that record, runs 54 and 55) read
+SIGNOFF PASS for both, 30 checks passed on each, with an empty pending
+list. The first
+build at `51779c0` (runs 50 and 51) failed sign-off on slew, and
+`61f1133` mends both causes (run record *Release 1.2: spare cells and the
+re-sized outline*).
 
-Base release 1.1 passed everything: `signoff` and every project check. r2
-release 1.1 passed `signoff` but missed the project's floorplan check: its
-routed utilization is 53.8% against 56% +-2, so `make signoff REV=r2` exits
-with a failed project check after its SIGNOFF PASS, and r2 1.1 is not
-signed off by the project's own definition, which needs both. The miss is
-listed in signoff/pending under the project key `r2-1.1-utilization`.
-Release 1.0 is the last release at which every check passed for r2.
+Release 1.1 (flow at `c7c9ce0`): base passed everything, `signoff` and
+every project check; r2 passed `signoff` but missed the project's
+floorplan check (routed utilization 53.8% against 56% +-2), so r2 1.1 is
+not signed off by the project's own definition, which needs both. Release
+1.0 is the last release before 1.2 at which every check passed for r2.
 
 ## Releases
 
@@ -47,6 +54,16 @@ Release 1.0 is the last release at which every check passed for r2.
 |---|---|---|---|---|
 | 1.0 | `934a976` | runs 33 and 34 at `d6f718c` | runs 35 and 36 at `0a06695` | signed off, SIGNOFF PASS for `hje-base` and `hje-r2` |
 | 1.1 | `c7c9ce0` | base run 45 at `d5a3c4d`, r2 run 47 at `baff6cb` (run 46 at `e999cd2` failed only on a stale pending row) | runs 48 and 49 at `9513a68` | base signed off (SIGNOFF PASS and every project check); r2 SIGNOFF PASS but the floorplan check missed (utilization 53.8%) |
+| 1.2 | `61f1133` | base run 52 at `17df655`, r2 run 53 at `5950c76`, each from a clean clone at `61f1133` with an empty build/ (the views commits add only that revision's views) | runs 54 and 55 at `da2457b` | signed off: SIGNOFF PASS for `hje-base` and `hje-r2` and every project check |
+
+To rebuild release 1.2, clone this repository, check out `da2457b`, link
+build/ to an empty folder and run `make signoff THREADS=8 SIGNOFF_CORES=8`
+and `make signoff REV=r2 THREADS=6 SIGNOFF_CORES=6`, then `signoff run
+signoff/hje.toml --release -D rev=base -j 8` and `-D rev=r2 -j 6`; the
+committed views and runs/signoff.csv at that commit are the ones that the
+release runs compare. Runs 52 and 53 did exactly that from `61f1133` (the
+later commits add the views, the record and documents only). A second build
+of 1.2 was not made.
 
 To rebuild release 1.1, clone this repository, check out `9513a68`, link
 build/ to an empty folder and run `make signoff THREADS=8 SIGNOFF_CORES=8`
@@ -62,49 +79,140 @@ netlist and DEF, byte for byte, and the same stage figures; base's final
 database was also byte-identical, and r2's differed in 237 bytes, its
 global route database being 60 bytes longer, which was not read further.
 Sign-off was not run on the second build. Release 1.0
-rebuilds the same way from `0a06695`, which was not repeated in the session
-that wrote this section.
+rebuilds the same way from `0a06695`, which was not repeated since its
+release. Each release must be rebuilt from its own commit: the flow and
+the outline differ between them.
 
 ## Targets and results
 
-The figures come from runs 45 and 47 (`signoff run signoff/hje.toml -D
+The figures come from runs 52 and 53 (`signoff run signoff/hje.toml -D
 rev=REV --record` inside `make signoff`, -j 8 for base and -j 6 for r2, on
-the layouts that the flow built at `c7c9ce0`, base on 8 threads and r2 on
-6; run record *Release 1.1 record runs*), unless a row names another
-source; the release runs 48 and 49 compared them. Both runs' main figures
-are in runs/signoff.csv. The SRAM timing rests on the macros'
-typical-only view, which sign-off notes as an estimate.
+the layouts that the flow built at `61f1133`, base on 8 threads and r2 on
+6; run record *Release 1.2: spare cells and the re-sized outline*), unless
+a row names another source; the release runs 54 and 55 compared them. Both
+runs' main figures are in runs/signoff.csv. The SRAM timing rests on the
+macros' typical-only view, which sign-off notes as an estimate.
 
 | Target (specification) | Limit | Base | r2 | Status |
 |---|---|---|---|---|
 | Throughput, one match a stage | 1.1 G tuples/s | 1.100 G tuples/s (test=workload) | 1.100 G tuples/s | met |
 | Latency, single matches, no backpressure | 21 cycles | 17 cycles (test=workload) | 17 cycles | met |
 | Random table, 512 keys in 512 buckets | reported only | 0.646 tuples a cycle (test=random) | 0.646 | reported |
-| Setup, 909 ps and 1,818 ps, 5% OCV, 27 ps uncertainty | 0 ps | +5.5 ps SS, +50.3 ps TT, +68.9 ps FF | +6.0 ps SS, +51.9 ps TT, +71.7 ps FF | met |
-| Hold, 8 ps uncertainty | 0 ps | +18.8 ps SS, +10.0 ps TT, +4.2 ps FF | +18.8 ps SS, +10.2 ps TT, +3.4 ps FF | met |
-| Shift mode (10 ns) | 0 ps | setup +8.79 ns, hold as in func | setup +8.77 ns, hold as in func | met |
+| Setup, 909 ps and 1,818 ps, 5% OCV, 27 ps uncertainty | 0 ps | +5.2 ps SS, +43.1 ps TT, +61.5 ps FF | +9.0 ps SS, +60.3 ps TT, +83.6 ps FF | met |
+| Hold, 8 ps uncertainty | 0 ps | +22.7 ps SS, +12.2 ps TT, +4.4 ps FF | +16.0 ps SS, +10.7 ps TT, +4.1 ps FF | met |
+| Shift mode (10 ns) | 0 ps | setup +8.49 ns, hold as in func | setup +8.47 ns, hold as in func | met |
 | Port budgets (probe and result 360 ps, load 500 ps, AXI 910 ps, resets 250 ps) | met in both modes | every port path met | met | met |
-| Port registers near the mean clock arrival | 45.5 ps (clk), 90.9 ps (axi_clk) | 28.5 ps (clk), 3.9 ps (axi_clk) at SS, worst 29.0 ps (clk, FF) | 30.9 ps (clk), 1.9 ps (axi_clk) at SS, worst 30.9 ps (clk, FF) | met |
-| Register clock-pin slew at TT | 60 ps | 32.1 ps | 27.9 ps | met |
-| Macros tapped early (finding R10) | about 20 ps early, never late | 7 of 9 early at every corner; stage 2 bank 1 -0.7 ps at SS and +8.7 ps at FF, stage 2 directory +17.2 ps at SS (`make finish` tree report) | 8 of 9 early at every corner, stage 2 directory +13.4 ps at SS | partly met |
+| Port registers near the mean clock arrival | 45.5 ps (clk), 90.9 ps (axi_clk) | worst 25.4 ps | worst 21.1 ps | met |
+| Register clock-pin slew (sign-off's figure) | 60 ps | 43.1 ps | 36.8 ps | met |
+| Macros tapped early (finding R10) | about 20 ps early, never late | 8 of 9 early against their launching registers at SS and FF; stage 2 directory +23.5 ps late at SS, +19.3 ps at FF (`make finish` tree report) | 8 of 9 early; stage 2 directory +12.7 ps at SS, +8.1 ps at FF | partly met |
 | Signal slew, capacitance, port buffers | Liberty limits | 0 over, every port buffered | 0 over | met |
-| Static IR drop | 3% per rail | 0.61% (4.29 mV, VSS) | 0.80% (5.62 mV, VSS) | met |
-| Power, workload at TT | reported | 75.5 mW | 75.6 mW | reported |
-| DRC and LVS | clean (no class beyond a stock block's) | 0 violations (258 rules), LVS clean | 0 violations, LVS clean | met |
+| Static IR drop | 3% per rail | 1.55% (10.8 mV) | 1.21% (8.5 mV) | met |
+| Power, workload at TT | reported | 75.55 mW (leakage 1.210 mW) | 75.68 mW (leakage 1.211 mW) | reported |
+| DRC and LVS | clean (no class beyond a stock block's) | 0 violations, LVS clean | 0 violations, LVS clean | met |
 | Routing | M1 to M7 | signal on M2 to M7, 0 opens, shorts or rule violations | the same | met |
-| Die area | at most 19,150 um2 | 19,148 um2 | 17,994 um2 | met |
-| Outline | about 2.5:1 at 51% (r2: 56%) | 211.90 x 84.24 um core (2.52:1), 49.1% routed (project check) | 211.90 x 78.84 um rows, 53.8% routed (project check) | base met; r2 missed by 0.2 points under the 54% floor |
-| Band above the macros in r2 | 65% (plan) | - | 57.8% (project check) | met |
+| Die area | at most 19,150 um2 | 18,785 um2 | 17,660 um2 | met |
+| Outline | about 2.5:1 at 51% (r2: 56%) | 207.79 x 84.24 um core (2.47:1), 50.6% routed (project check) | 207.79 x 78.84 um rows, 55.7% routed (project check) | met |
+| Band above the macros in r2 | 65% (plan) | - | 60.0% (project check) | met |
 | Pins of r2 | west, south and east unmoved, north x kept | 553 pins as planned (`make signoff`) | 553 pins as in the base plan (`make signoff`) | met |
-| SLVT share | 28% of cells | 2.00% of 32,621 cells (project check) | 2.40% of 32,347 cells | met |
-| Cells | at most 60,000 (planned about 30,000 at the first synthesis; first estimate 48,000) | 29,317 after synthesis at `QUEUE_DEPTH` 8, 32,621 routed with 4,120 taps | 32,347 with 4,000 taps | met |
-| Hold and delay cells | reported (plan) | 1,565, 139.7 um2 (`make hold-census`) | 1,243, 119.2 um2 | reported |
+| SLVT share | 28% of cells | 2.14% of 32,981 cells (project check) | 2.22% of 32,975 cells | met |
+| Cells | at most 60,000 (planned about 30,000 at the first synthesis; first estimate 48,000) | 29,317 after synthesis at `QUEUE_DEPTH` 8; 32,981 routed, of them 792 spares, with 3,480 taps | 32,975, of them 792 spares, with 3,360 taps | met |
+| Spare cells (plan) | 36 clusters, FIRM, inputs tied | 792 of 792, project check passed | the same | met |
+| Hold and delay cells | reported (plan) | 1,127, 114.5 um2 (`make hold-census`) | 1,076, 109.6 um2 | reported |
 | Mutants | 85% of 30, 70% of 20 control | 100% and 100% | 100% and 100% | met |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.3% branches | the same | met |
-| Equivalence, RTL match, gate simulation | proved or passed | passed | passed | met |
-| Scan shift through every chain (project check) | 8 chains | 8 of 8 | 8 of 8 | met |
+| Equivalence, RTL match, gate simulation | proved or passed | passed (spares need no entry) | passed | met |
+| Scan shift through every chain (project check) | 8 chains | 8 of 8, spare flip-flops on them | 8 of 8 | met |
 | Four-state reset (project check) | no unknown control output | 21 passed | 21 passed | met |
 | Timing models against the block (project check) | 2% or 1 ps | 1,658 of 1,658 arcs at each corner | the same | met |
+
+## Release 1.2 against release 1.1
+
+Per revision, release 1.1 (runs 45 and 47, flow at `c7c9ce0`) beside
+release 1.2 (runs 52 and 53, flow at `61f1133`), as
+`scripts/release_figures.py` prints them from the build and sign-off
+folders, the floorplan check's output and the flow's make log. Power is at
+TT on the workload, setup and hold are sign-off's, the tree figures are at
+SS, and flow minutes are on 8 threads (base) and 6 (r2) of the 15-core
+machine, the two builds side by side; release 1.1's minutes are those of
+its second build from an empty folder at `9513a68`, since its record
+builds kept their first stages.
+
+| Figure | Base 1.1 | Base 1.2 |
+|---|---|---|
+| Die area | 216.22 x 88.56 um, 19,148.1 um2 | 212.11 x 88.56 um, 18,784.6 um2 |
+| Core area | 211.90 x 84.24 um, 17,850.1 um2 | 207.79 x 84.24 um, 17,504.4 um2 |
+| Cells, spares apart | 32,621 | 32,189 |
+| Spare cells | 0, 0.0 um2 | 792, 70.3 um2 |
+| Cell area, um2 (spares included) | 6,053.3 | 6,096.6 |
+| Hold cells, scan links | 107, 9.8 um2 | 99, 10.1 um2 |
+| Hold cells, input port registers | 397, 40.1 um2 | 367, 37.4 um2 |
+| Hold cells, functional registers | 979, 81.8 um2 | 585, 59.4 um2 |
+| Hold cells, macro addresses | 35, 3.5 um2 | 35, 3.6 um2 |
+| Hold cells, macro write data | 52, 4.9 um2 | 43, 4.3 um2 |
+| Hold cells, macro control | 0, 0.0 um2 | 1, 0.1 um2 |
+| Hold cells, output ports | 1, 0.1 um2 | 1, 0.1 um2 |
+| Hold and delay cells, distinct | 1,565, 139.7 um2 | 1,127, 114.5 um2 |
+| Routed utilization (project check) | 49.1% (PASS) | 50.6% (PASS) |
+| Total power at TT, workload | 75.53 mW | 75.55 mW |
+| Leakage power at TT | 1.210 mW | 1.210 mW |
+| Setup WNS, SS / TT / FF | +5.5 / +50.3 / +68.9 ps | +5.2 / +43.1 / +61.5 ps |
+| Hold WNS, SS / TT / FF | +18.8 / +10.0 / +4.2 ps | +22.7 / +12.2 / +4.4 ps |
+| clk insertion at SS, mean | 267.3 ps | 257.9 ps |
+| clk register skew at SS | 90.4 ps | 47.7 ps |
+| Port register skew, worst | 29.0 ps | 25.4 ps |
+| Wire length | 351.3 mm | 354.0 mm |
+| Minutes, clock | 3.0 | 2.3 |
+| Minutes, global_route | 4.0 | 4.0 |
+| Minutes, route | 24.6 | 21.4 |
+| Minutes, eco | 10.9 | 9.8 |
+| Minutes, eco_hold | 14.9 | 9.2 |
+| Minutes, eco_final | 9.2 | 6.0 |
+| Minutes, recover | 4.5 | 4.2 |
+| Minutes, synthesis to GDS | 79.7 | 64.9 |
+| Sign-off verdict | PASS | PASS |
+
+| Figure | r2 1.1 | r2 1.2 |
+|---|---|---|
+| Die area | 216.22 x 83.22 um, 17,993.5 um2 | 212.11 x 83.26 um, 17,660.4 um2 |
+| Core area | 211.90 x 78.84 um, 16,705.9 um2 | 207.79 x 78.84 um, 16,382.3 um2 |
+| Cells, spares apart | 32,347 | 32,183 |
+| Spare cells | 0, 0.0 um2 | 792, 70.3 um2 |
+| Cell area, um2 (spares included) | 6,036.5 | 6,097.5 |
+| Hold cells, scan links | 98, 9.8 um2 | 96, 9.8 um2 |
+| Hold cells, input port registers | 394, 40.1 um2 | 370, 37.7 um2 |
+| Hold cells, functional registers | 681, 62.1 um2 | 558, 56.8 um2 |
+| Hold cells, macro addresses | 39, 4.0 um2 | 25, 2.5 um2 |
+| Hold cells, macro write data | 35, 3.6 um2 | 29, 3.0 um2 |
+| Hold cells, macro control | 0, 0.0 um2 | 0, 0.0 um2 |
+| Hold cells, output ports | 1, 0.1 um2 | 1, 0.1 um2 |
+| Hold and delay cells, distinct | 1,243, 119.2 um2 | 1,076, 109.6 um2 |
+| Routed utilization (project check) | 53.8% (FAIL) | 55.7% (PASS) |
+| Total power at TT, workload | 75.57 mW | 75.68 mW |
+| Leakage power at TT | 1.211 mW | 1.211 mW |
+| Setup WNS, SS / TT / FF | +6.0 / +51.9 / +71.7 ps | +9.0 / +60.3 / +83.6 ps |
+| Hold WNS, SS / TT / FF | +18.8 / +10.2 / +3.4 ps | +16.0 / +10.7 / +4.1 ps |
+| clk insertion at SS, mean | 280.8 ps | 257.0 ps |
+| clk register skew at SS | 75.7 ps | 58.6 ps |
+| Port register skew, worst | 30.9 ps | 21.1 ps |
+| Wire length | 353.6 mm | 361.4 mm |
+| Minutes, clock | 2.8 | 2.7 |
+| Minutes, global_route | 4.9 | 4.3 |
+| Minutes, route | 24.7 | 26.2 |
+| Minutes, eco | 35.7 | 15.6 |
+| Minutes, eco_hold | 15.1 | 11.1 |
+| Minutes, eco_final | 12.0 | 12.4 |
+| Minutes, recover | 4.2 | 5.5 |
+| Minutes, synthesis to GDS | 107.4 | 86.0 |
+| Sign-off verdict | PASS | PASS |
+
+Cells in 1.2 count the spares apart; cell area includes them. Taps fell
+from 4,120 to 3,480 (base) and from 4,000 to 3,360 (r2), since no row is
+left between two macro groups. Why `clk` insertion and register skew fell
+in both revisions was not read; the clock stage already read them lower
+than in 1.1, before any ECO round. Power recovery moved 3,831 cells (base)
+and 3,850 (r2) to a higher threshold, none of them spares (dont_touch), and
+took standard-cell leakage at SS from 0.547 to 0.451 mW and from 0.550 to
+0.452 mW.
 
 ## Release 1.1 against release 1.0
 
@@ -136,19 +244,22 @@ from 16.4 to 16.1 mW in base. Power recovery moved 3,887 cells (base) and
 
 ## Outline
 
-The outline is sized from the routed cell area of the trial outline at 51%
-(*Hash join engine plan*, section Outline). Every pin coordinate is in
+From release 1.2 the outline is sized from release 1.1's routed cell area
+in base (taps included) and the spare cells at 51% (*Hash join engine
+plan*, section Outline, which keeps the RTL-freeze table of releases 1.0
+and 1.1 beside the new one). Every pin coordinate is in
 doc/hje_base_pins.csv and doc/hje_r2_pins.csv, which `make pin-table`
 writes from each revision's floorplan, and `make signoff` holds each built
 layout's pins to them.
 
 | Item | Base | Second revision (r2) |
 |---|---|---|
-| Core | 211.896 x 84.240 um (2.52:1), 17,850 um2 | 211.896 x 78.90 um, rows over 78.84 um, 16,706 um2 |
-| Die | 216.216 x 88.560 um, 19,148 um2 | 216.216 x 83.22 um, 17,994 um2 |
-| North band ceded | none | 5.34 um, 9% of the base free area |
+| Core | 207.792 x 84.240 um (2.47:1), 17,504 um2 | 207.792 x 78.94 um, rows over 78.84 um, 16,382 um2 |
+| Die | 212.112 x 88.560 um, 18,785 um2 | 212.112 x 83.26 um, 17,660 um2 |
+| North band ceded | none | 5.30 um, 9% of the base free area |
 | West, south and east pins | west and east below 78.7 um | at their base coordinates |
 | North pins | middle of the edge | base x positions and order, on the r2 edge |
+| Releases 1.0 and 1.1 | core 211.896 x 84.240 um, die 216.216 x 88.560 um | band 5.34 um, die 216.216 x 83.22 um |
 
 ## Closed and open
 
@@ -158,47 +269,35 @@ its vectors, the RTL, frozen at `64569f6`, the self-checking testbench with
 its eleven runs, mutants and coverage (the bench and its vector folders are
 part of the locked limits), constraints by mode, the flow from synthesis to
 GDS for both revisions from one netlist (SHA-256 `27c3a99c...` of
-build/hje/REV/synth.v in both), with its three ECO rounds and power
-recovery, the hand-off views and their model check, scan chains restitched
-along the clock trees and shifted in simulation, and the project's own
-checks, each shown failing on its bad input. Release 1.1 of base is
-signed off (runs 45 and 48); release 1.1 of r2 passed `signoff` (runs 47
-and 49) but missed the floorplan check's utilization band. r2's setup miss of run 43 (-2.0 ps at SS on
-`load_valid` to `loader.valid_sample`) came from the flow reading the
-constraints before the parasitics, so that its port budgets counted from a
-register picked on wire-free delays (13.9 ps before the mean `clk` arrival
-at SS on run 44's routed r2 layout), where sign-off's count from one at
-the mean; `c7c9ce0` reads them after the parasitics
-(run record *Port budgets counted on the layout's parasitics*), and the
-pending list is empty. CI (`make ci`, 12 steps) passed in a clean clone
-with an empty HOME at `40d6704`, at `1615ce6` (16 minutes), at `437a945`
-(18 minutes, beside two flow runs), at `e000e8a` (7.3 minutes, beside
-an r2 flow run on 6 threads) at `0c80557` (7.7 minutes, beside a base
-flow run on 8 threads) and at `6c02f7e` (6.9 minutes); the later commit
-changes only this README.
+build/hje/REV/synth.v in both), with its spare-cell step, three ECO rounds
+and power recovery, the hand-off views and their model check, scan chains
+restitched along the clock trees and shifted in simulation, and the
+project's own checks, each shown failing on its bad input (the floorplan
+check's new spares item on a spare input taken off its tie). Release 1.2
+of both revisions passed `signoff` and every project check in runs 52 and
+53, with utilization inside both bands (50.6% and 55.7%); the release runs
+are runs 54 and 55 at `da2457b`, SIGNOFF PASS for both, 30 checks passed on each, record 18 of 18. signoff/pending is empty: r2's release 1.1 utilization
+row was removed with the 1.2 record. CI (`make ci`, 12 steps) passed in a
+clean clone with an empty HOME at `61f1133` (about 7 minutes, beside the
+two 1.2 flow runs); earlier it passed at `40d6704`, `1615ce6`, `437a945`,
+`e000e8a`, `0c80557` and `6c02f7e`.
 
 Open:
 
-- r2's routed utilization is 53.8% in run 47, under the floorplan check's
-  54% floor (target 56% +-2), since the restitching and the recovery took
-  its cells from 6,510.6 to 6,036.5 um2; `make signoff REV=r2` fails on
-  that project check alone, after SIGNOFF PASS, and it stands in
-  signoff/pending as `r2-1.1-utilization`. Base's is 49.1%, inside
-  its 49% floor by 0.1 point. The outlines are kept as fixed at RTL freeze
-  and nothing is padded (*Hash join engine plan*, section Outline).
-- Finding R10 is partly met: in base stage 2 bank 1 is -0.7 ps at SS and
-  up to +8.7 ps late at FF, and the stage 2 directory +17.2 ps late at SS;
-  in r2 the stage 2 directory is +13.4 ps late at SS. No trunk in the tap
-  window passes within 30 um of them: in base's clock stage the
-  directory's tap measured 19.9 ps late and the next trunk within reach
-  was predicted 23.1 ps late, and bank 1's best tap 0.9 ps early with the
-  next predicted 22 ps late (run record *Release 1.1 record runs*). A
-  branch of their own from a level 2 trunk was not tried. Hold at their
-  inputs is met.
-- Base's setup at SS is +5.5 ps in release 1.1 against +10.4 ps in run 42,
-  and its functional-path hold cells rose from 494 to 979: run 42's flow
-  counted the port budgets from another register, so its repairs differed
-  from the global route on. Both are within the targets.
+- The static drop in base rose from 0.61% (1.1) to 1.55% (run 52; 2.00%
+  in run 50), under the 3% limit. Run 50's worst node was at the foot of
+  stage 3's wide channel, just above the macro row; its cause was not
+  read.
+- Finding R10 is partly met: in release 1.2 the stage 2 directory is
+  +23.5 ps late against its launching registers at SS in base (+19.3 ps at
+  FF) and +12.7 ps in r2, and the other eight macros are early in both.
+  In 1.1 it was +17.2 ps (base) and +13.4 ps (r2). The tap search found no
+  earlier trunk within reach, and a branch of its own from a level 2
+  trunk was not tried. Hold at its inputs is met.
+- Base's setup at SS is +5.2 ps in release 1.2 (+5.5 ps in 1.1, +10.4
+  ps in run 42); within the target, with little margin.
+- The spare cells have not yet served a change: the metal-only procedure
+  in the *Integration notes* is written, not tried on this layout.
 - Power recovery moves cells to a higher threshold on the closed database;
   downsizing is not done, since OpenROAD's `repair_timing -recover_power`
   stopped on signal 11 with `scan_en` held at 0, and a scripted downsizing
@@ -206,26 +305,26 @@ Open:
   of `df7cf69` listed no cell in either revision of release 1.1. The
   recovery stage's "cells: recovered" line counts filler cells into its
   total; the hold census gives the cell count.
-- The release 1.1 record builds kept their synthesis to placement stages
-  from a first build at `0a554f3` with unchanged inputs. A build from an
-  empty folder at `9513a68` gave the same final netlist and DEF in both
-  revisions; r2's final database differs from the record build's in 237
-  bytes, not read further.
+- Release 1.2 was built once from empty folders at `61f1133`; a second
+  build to show that it repeats byte for byte was not made (release 1.1's
+  repeat gave the same netlist and DEF in both revisions).
 - Some reStructuredText tables in older run records and in the interface
   document have text in a column margin, which docutils reports as
   malformed.
 - The flow times `func` and `shift` in one view, since the installed
   OpenROAD, as tried, gave no functional paths with both modes defined (run
   record *Functional and shift modes as separate scenes (trial)*).
-- `clk` insertion stays at about 270 to 280 ps at SS, 30% of the period. A
+- `clk` insertion stays at about 260 to 280 ps at SS (257.9 ps in base
+  1.2), 28 to 31% of the period. A
   trunk planned above the macro row with a tap for each of eight columns
   gave 301 ps, twice the spread of register arrivals and 8% more hold
   cells at the clock stage, and was not kept (run record *A clk tree
   planned around the macro row (trial)*).
 - The views have one SPEF, since the ASAP7 platform's extraction rules hold a
   single RC corner, so it serves both the slow and the fast corner, as in
-  sign-off. The timing models give the late clock to output only, up to
-  30.9 ps over the early one at SS (*Integration notes*, section Figures).
+  sign-off. The timing models give the late clock to output only; in
+  release 1.1 that was up to 30.9 ps over the early one at SS, a figure not
+  measured again for 1.2 (*Integration notes*, section Figures).
 
 The run records in runs/ give each pass's causes and fixes, with the table
 of runs in runs/runs.rst.
@@ -246,8 +345,8 @@ The test command, which CI runs, is:
 It runs the model's tests, the bench, coverage and mutants through
 `signoff`, the project's own checks with their bad-input cases, the r2 pin
 comparison, the flow through placement, the floorplan check, the scan shift
-simulation and `signoff run --early` on the placed database. On 4 cores it
-takes about 16 minutes.
+simulation and `signoff run --early` on the placed database. It took about
+7 minutes at `61f1133` beside two flow runs.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `global-place`,
 `place`, `clock`, `global-route`, `route`, `eco`, `eco-hold`, `eco-final`,
@@ -258,11 +357,11 @@ inputs changes. `make signoff` (with `REV=r2` for the second revision)
 rebuilds to GDS and the views, runs the project's own checks on the final
 database and netlist, and then the whole sign-off; `SIGNOFF_FLAGS=--record`
 adds the run to runs/signoff.csv. On 8 threads of the 15-core machine,
-beside the r2 flow on 6, the base flow of release 1.1 took 74.2 minutes
-from synthesis to GDS: 23.5 in detailed routing, 10.6, 12.0 and 7.9 in the
-three ECO rounds, most of each in a detailed route of the whole block, and
-4.2 in power recovery; r2 on 6 threads took 102.6 (run record *Release 1.1
-record runs*). The views and their model check take about 8 minutes, and
+beside the r2 flow on 6, the base flow of release 1.2 took 64.9 minutes
+from synthesis to GDS: 21.4 in detailed routing, 9.8, 9.2 and 6.0 in the
+three ECO rounds, most of each in a detailed route, and 4.2 in power
+recovery; r2 on 6 threads took 86.0 (run 53). `make spare-report` lists
+the final layout's spare cells and prints their cluster table. The views and their model check take about 8 minutes, and
 the whole sign-off run about 10 minutes more. `make port-reference` (with
 `PROBE_STAGE` route, eco, eco_hold or final) prints the register that the
 port budgets count from with the constraints read before and after the
