@@ -279,7 +279,8 @@ of both revisions passed `signoff` and every project check in runs 52 and
 are runs 54 and 55 at `da2457b`, SIGNOFF PASS for both, 30 checks passed on each, record 18 of 18. signoff/pending is empty: r2's release 1.1 utilization
 row was removed with the 1.2 record. CI (`make ci`, 12 steps) passed in a
 clean clone with an empty HOME at `61f1133` (about 7 minutes, beside the
-two 1.2 flow runs); earlier it passed at `40d6704`, `1615ce6`, `437a945`,
+two 1.2 flow runs) and at `bbe9f48` (8 minutes); the commit after it
+changes only this README; earlier it passed at `40d6704`, `1615ce6`, `437a945`,
 `e000e8a`, `0c80557` and `6c02f7e`.
 
 Open:
