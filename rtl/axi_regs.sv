@@ -151,8 +151,10 @@ module axi_regs (
   // Run one transaction at a time, read first
   // rready and bready reach the valid flops through one gate, because a source must drop valid
   // on the edge after the handshake and a registered ready would answer twice.
+  // Either axi_clk reset stage clears the state, so state loaded on the edge that samples a
+  // short axi_rst_n is cleared on the next edge, while the outputs are still gated.
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_reset || axi_reset_pin_low) begin
       read_offer <= 1'b0;
       write_offer <= 1'b0;
       read_check <= 1'b0;

@@ -54,6 +54,7 @@ module hje #(
   logic reset_pin_low;
   logic axi_reset;
   logic axi_reset_pin_low;
+  logic axi_slave_held;
 
   // Probe path
   logic         probe_ready_reg;
@@ -125,15 +126,20 @@ module hje #(
   );
 
   // Gate the handshake outputs with the reset pins
+  // The clk-domain outputs need the pin alone: a reset spans at least two clk edges, so their
+  // registers see the first stage before the pin rises again. The AXI slave's outputs are also
+  // gated by both axi_clk stages, which cover the edges until its state has been cleared, so an
+  // axi_rst_n as short as one axi_clk edge shows no old response and no early ready.
+  assign axi_slave_held = ~axi_rst_n | axi_reset_pin_low | axi_reset;
   assign probe_ready = probe_ready_reg & rst_n;
   assign load_ready = load_ready_reg & rst_n;
   assign result_valid = result_valid_reg & rst_n;
   assign result_up = result_up_reg & rst_n;
-  assign s_axi_awready = awready_reg & rst_n & axi_rst_n;
-  assign s_axi_wready = wready_reg & rst_n & axi_rst_n;
-  assign s_axi_arready = arready_reg & rst_n & axi_rst_n;
-  assign s_axi_bvalid = bvalid_reg & axi_rst_n;
-  assign s_axi_rvalid = rvalid_reg & axi_rst_n;
+  assign s_axi_awready = awready_reg & rst_n & ~axi_slave_held;
+  assign s_axi_wready = wready_reg & rst_n & ~axi_slave_held;
+  assign s_axi_arready = arready_reg & rst_n & ~axi_slave_held;
+  assign s_axi_bvalid = bvalid_reg & ~axi_slave_held;
+  assign s_axi_rvalid = rvalid_reg & ~axi_slave_held;
 
   // Tie off scan until insertion
   assign scan_out = '0;

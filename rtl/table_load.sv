@@ -116,10 +116,14 @@ module table_load (
       in_segment_next = 1'b0;
 
       // Take the word as a header
+      // A bad header never opens or closes a load. Outside a load, one without the
+      // first-segment flag is also dropped, as a good one would be.
       if (header_bad) begin
         error = 1'b1;
         if (load_open) begin
           load_failed_next = 1'b1;
+        end else if (!header_first) begin
+          drop = 1'b1;
         end
       end else if (header_first || load_open) begin
         if (header_first) begin

@@ -275,6 +275,11 @@ module axi_lite_master (
       b_edge = cycle;
       write_open = 1'b0;
     end
+    // A response cut by axi_rst_n leaves its data on rdata
+    if (rvalid) begin
+      r_data_last = rdata;
+      r_data_known = 1'b1;
+    end
     if (rvalid && rready) begin
       r_last = rresp;
       r_last_known = 1'b1;

@@ -1121,7 +1121,7 @@ module hje_tb;
     finish_checks(1'b0);
 
     // Break each parser rule on the stage 1 directory
-    for (int which = 0; which < 10; which++)
+    for (int which = 0; which < 12; which++)
       load_error_case(which);
 
     // Wrap segments past the end of their tables
@@ -1234,6 +1234,16 @@ module hje_tb;
         clean = 1'b1;
         want = LOAD_ERROR | TABLES_VALID;
         care = LOAD_ERROR | TABLES_VALID | LOAD_OPEN;
+      end
+      10: begin
+        note("header with stage 0 and without the first-segment flag outside a load");
+        build.push_back(header(0, 1'b0, 1'b0, 1'b1, word, 1));
+        care = care | LOAD_OPEN;
+      end
+      11: begin
+        note("header with count 0 and without the first-segment flag outside a load");
+        build.push_back(header(1, 1'b0, 1'b0, 1'b0, word, 0));
+        care = care | LOAD_OPEN;
       end
       default: begin
         note("first-segment header while a load is open");
@@ -1578,10 +1588,79 @@ module hje_tb;
     if (axi.aw_edge != release_edge + 8)
       fail($sformatf("first AXI write after axi_rst_n taken at B + %0d", axi.aw_edge - release_edge));
     check_masks("after the second axi_rst_n");
+
+    // Pulse axi_rst_n for one and two edges, then access in the first cycle after it
+    for (int length = 1; length <= 2; length++)
+      for (int kind = 0; kind < 4; kind++)
+        short_axi_reset(length, kind);
+    check_masks("after the short axi_rst_n pulses");
     write_masks(0);
     push_probes(0, 0, 300);
     drain(5000);
     finish_checks(1'b1);
+  endtask
+
+  // Pulse axi_rst_n with a response waiting (kinds 0 and 1) or a request offered (kinds 2 and 3)
+  task automatic short_axi_reset(input int length, input int kind);
+    int unsigned release_edge;
+    bit write;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    write = kind % 2 == 0;
+    value = random32();
+    case (kind)
+      0: note($sformatf("axi_rst_n low for %0d edges with a write response waiting", length));
+      1: note($sformatf("axi_rst_n low for %0d edges with a read response waiting", length));
+      2: note($sformatf("axi_rst_n low for %0d edges with a write offered", length));
+      default: note($sformatf("axi_rst_n low for %0d edges with a read offered", length));
+    endcase
+    axi_cycles(1);
+    if (kind < 2) begin
+      axi.response_delay = 100;
+      fork
+        access(write, write ? mask_address(1, 4) : ID_ADDRESS, value, 4'b1111, data, response);
+      join_none
+      while (!(write ? s_axi_bvalid : s_axi_rvalid))
+        axi_cycles(1);
+      if (write)
+        mask_shadow[1][4] = value;
+    end else begin
+      fork
+        access(write, write ? mask_address(1, 4) : ID_ADDRESS, value, 4'b1111, data, response);
+      join_none
+      #0.01;
+      if (!(write ? s_axi_awvalid : s_axi_arvalid))
+        fail("request not offered");
+    end
+    axi_reset_on(1'b1);
+    repeat (length - 1)
+      @(posedge axi_clk);
+    axi_reset_off(release_edge);
+    axi.response_delay = 0;
+    fork
+      watch_axi_release(release_edge);
+    join_none
+    #(DRIVE - RESET_SKEW);
+    if (write) begin
+      mask_write(1, 5, value, 4'b1111);
+      if (axi.aw_edge != release_edge + 8)
+        fail($sformatf("first AXI write after a short axi_rst_n taken at B + %0d", axi.aw_edge - release_edge));
+    end else begin
+      reg_check(ID_ADDRESS, ID_VALUE, "ID after a short axi_rst_n");
+      if (axi.ar_edge != release_edge + 8)
+        fail($sformatf("first AXI read after a short axi_rst_n taken at B + %0d", axi.ar_edge - release_edge));
+    end
+  endtask
+
+  task automatic watch_axi_release(input int unsigned release_edge);
+    while (cycle < release_edge + 8) begin
+      @(posedge axi_clk);
+      if (cycle < release_edge + 8 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("AXI ready high at B + %0d after a short axi_rst_n", cycle - release_edge));
+      if (cycle < release_edge + 8 && (s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("AXI response at B + %0d after a short axi_rst_n", cycle - release_edge));
+    end
   endtask
 
   // Reset in mid-segment while the DMA keeps sending (R8)
