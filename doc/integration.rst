@@ -23,7 +23,9 @@ West     Scan and filter      Drive ``probe_valid`` and ``probe_data`` as a
 East     Aggregation          Hold ``result_peer_up`` low while in reset. Send
                               no credit while ``result_up`` is low. Once it
                               rises, send one credit for each free buffer
-                              entry, then one for each entry freed.
+                              entry, then one for each entry freed. Keep every
+                              tuple that comes while out of reset, also before
+                              the first credit.
 South    Table-load DMA       Send loads in the segment format, with
                               ``load_first`` on each header and ``load_last``
                               on each final data word. Reload the tables after

@@ -8,7 +8,8 @@ the engine from, and it overrides the plan wherever the two differ.
 
 All transfers happen on rising edges of ``clk`` or ``axi_clk``. A transfer on a
 valid/ready link happens on an edge at which valid and ready are both high at
-the pins, and only then.
+the pins, and only then. A source holds valid and its data until the
+transfer.
 
 Ports
 -----
@@ -111,8 +112,9 @@ Cost of a probe
 The engine reads two slots of a bucket each cycle (slots offset + 2\ *j* and
 offset + 2\ *j* + 1 form pair *j*) and writes at most one tuple a cycle. A
 tuple whose bucket has *c* slots, *k* of which match, holds its stage for
-max(1, *k*, ceil(*c*/2)) cycles if the bucket is laid out in the split order
-and the stage's queue has room.
+at most max(1, *k*, ceil(*c*/2)) cycles if the bucket is laid out in the
+split order and the stage's queue has room. A tuple can start while the one
+before writes its last match.
 
 The split order places a bucket's entries, sorted by key, so that pair *j*
 holds sorted entries *j* and *j* + ceil(*c*/2). Entries with equal keys then
@@ -154,12 +156,15 @@ would take it past 255 is dropped and sets STATUS.credit_overflow.
 ``result_up`` tells the neighbour that the engine counts credits. It is low
 while ``rst_n`` or ``result_peer_up`` is low, and while the engine finishes its
 reset. While it is low the counter is held at zero and ``result_valid`` is
-low. The neighbour must follow these rules:
+low. When ``result_peer_up`` is high again from edge Q, ``result_up`` is high
+from Q + 2. The neighbour must follow these rules:
 
 * it holds ``result_peer_up`` low while it is in reset, and high otherwise,
 * it sends no credit while it sees ``result_up`` low,
 * once it sees ``result_up`` rise, it sends one credit for each free entry of
-  its buffer, and after that one credit for each entry that it frees.
+  its buffer, and after that one credit for each entry that it frees,
+* it keeps every tuple that comes while it is out of reset, also before its
+  first credit.
 
 A reset of either side alone therefore never strands credits and never
 overfills the neighbour. ``result_peer_up`` passes a port register, so the
@@ -178,7 +183,7 @@ Table load
 The load link carries 64-bit words on ``load_valid``, ``load_data`` and
 ``load_ready``, a valid/ready link. A load is one or more segments. Each
 segment is a header word, marked by ``load_first``, and then its data words,
-the last of which is marked by ``load_last``.
+the last of which is marked by ``load_last`` (ignored on a header).
 
 ============  ========================================================
 Header bits   Field
@@ -203,26 +208,34 @@ link while the tables are valid, the tables stop being valid and
 ``probe_ready`` falls on that edge. Probes accepted up to that edge are joined
 against the old tables. ``load_ready`` is high only once ``probe_ready`` has
 been low for a cycle and the engine holds no tuple anywhere (the idle state of
-STATUS). From then on the engine takes a load word on every edge on which
-``load_valid`` is high.
+STATUS). ``load_ready`` is high at the latest from the second edge after the
+first load word is offered or the engine's last result is sent, whichever is
+later. From then on the engine takes a load word on every edge on which
+``load_valid`` is high. The one exception is a load word taken on the second
+edge after the last word of a clean load: ``load_ready`` is then low on the
+next edge.
 
 The parser follows these rules:
 
 * A load opens on a header with the first-segment flag. Words that come while
   no load is open, other than such a header, are dropped and set
-  STATUS.load_drop. They do not fail the next load.
+  STATUS.load_drop. They do not fail the next load. A bad header with the
+  first-segment flag sets load_error alone.
 * A header with the first-segment flag while a load is open closes that load
   as failed and opens a new one. This sets no sticky bit.
 * A segment is well formed when its ``load_last`` comes on exactly its
-  word-count'th data word, and no ``load_first`` comes before it.
+  word-count'th data word, and no ``load_first`` comes before it. A segment
+  ends on its word-count'th data word or on ``load_last``, whichever comes
+  first.
 * ``load_last`` before the count, the count reached without ``load_last``,
   and a bad header each fail the open load and set STATUS.load_error. A bad
-  header never opens a load. A header without the first-segment flag outside
-  a load sets both load_error and load_drop. The parser then drops words until
-  the next ``load_first``, which it takes as a header. A word dropped while a
-  load is open sets load_drop and fails the load.
+  header never opens or closes a load. A header without the first-segment
+  flag outside a load sets both load_error and load_drop. The parser then
+  drops words until the next ``load_first``, which it takes as a header. A
+  word dropped while a load is open sets load_drop and fails the load.
 * ``load_first`` on a data word cuts the segment. The load fails, and the word
-  is taken as a header.
+  is taken as a header. The cut sets load_error, also when the header has
+  the first-segment flag.
 * A load ends when its final segment ends, well formed or not. The tables are
   valid again only if every segment of the load was well formed and no word
   was dropped while it was open. Otherwise they stay not valid, and
@@ -239,8 +252,10 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data. AxPROT is not
 used. It serves one transaction at a time: it raises ``s_axi_awready`` and
 ``s_axi_wready`` together, only when both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and takes no further request until the response has
-been accepted. When a read and a write are offered on the same edge, the read
-goes first, so it returns the value from before the write.
+been accepted. When the slave is free, a waiting read goes before a waiting
+write, whichever was offered first, so a read offered with a write returns
+the value from before the write. When it is free, it takes a request on the
+third ``axi_clk`` edge at which the request is offered.
 
 =============  =======  ======  ==============================================
 Address        Name     Access  Content
@@ -282,18 +297,21 @@ would take effect, is ignored and answered SLVERR. Byte lanes whose
 STATUS act only where their lane is strobed. OKAY is 0 and SLVERR is 2.
 
 ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` keep the values of the
-last response until the next one. ``axi_rst_n`` sets both responses to OKAY.
+last response until the next one. ``axi_rst_n`` sets both responses to OKAY
+and leaves ``s_axi_rdata`` unchanged.
 
 The counters are 32 bits and wrap. A counter clear and an increment on the same
-edge leave the counter at zero. A read returns the value that the counter had
-on the ``clk`` edge after the read request was taken.
+edge leave the counter at zero. Which counts of a tuple in flight fall before
+a clear is free. A read returns the value that the register had on the
+``clk`` edge after the read request was taken.
 
 Resets
 ------
 
 Both resets are active low and synchronous to ``axi_clk``. They change only
 just after a rising edge of ``axi_clk``, within 250 ps of it. Each is taken
-through two register stages in its own domain.
+through two register stages in its own domain. A reset may be as short as
+one ``axi_clk`` edge.
 
 ===============  =========================================================
 Reset alone      Effect
@@ -324,7 +342,8 @@ Port                                    First edge with a transfer
 ======================================  ==================================
 ``load_ready``, ``result_up`` high      A + 4 (``result_up`` high in the
                                         cycle before it)
-``probe_ready``                         After a clean load
+``probe_ready``                         F + 3, after a clean load whose
+                                        last word is taken on edge F
 AXI readies, after ``rst_n``            A + 6
 AXI readies, after ``axi_rst_n``        B + 8
 Credits counted                         Each cycle of ``result_credit``

@@ -112,10 +112,9 @@ uses a behavioural model of each macro kept in the project.
 Cost of a probe
 ---------------
 
-A tuple whose bucket holds *c* slots, *k* of which match, holds its stage for
-max(1, *k*, ceil(*c*/2)) cycles when the bucket is laid out in the split order
-(*Hash join engine interface*, section Cost of a probe). The requirement is
-max(1, *k*). The two banks are single-port and 64 bits wide, so they deliver
+A tuple holds its stage for at most the bound in cycles that *Hash join
+engine interface*, section Cost of a probe, gives for a bucket laid out in the
+split order. The requirement is max(1, *k*) for *k* matches. The two banks are single-port and 64 bits wide, so they deliver
 two slots a cycle, and a bucket of more than 2 max(1, *k*) slots takes longer
 on any design with these nine memories. The specification states the bound as a
 known deviation (finding R3 of the design review).
