@@ -71,6 +71,9 @@ Run    Record                        Stage reached     WNS (ps)   TNS (ps)      
        base
 55     release_05_spares_outline,    release           +9.0       0                +4.1     0         0      6,098
        r2
+56     release_06_reset_repair,      sign-off          +7.3       0                +3.3     0         0      6,107
+       base
+57     release_06_reset_repair, r2   sign-off          +6.6       0                +3.2     0         0      6,080
 =====  ============================  ================  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -147,3 +150,10 @@ Runs 52 to 55 are release 1.2: the whole sign-off with the project's
 checks and the record (base 52, r2 53) from clean clones with empty
 folders, the flow at ``61f1133``, base on 8 threads and r2 on 6 side by
 side, and the release runs (54, 55) at ``da2457b`` on the same builds.
+
+Runs 56 and 57 are release 1.3: the RTL repair of ``5f448e9``
+synthesized and laid out again for both revisions, with the whole
+sign-off, the project's checks and the record (base 56, r2 57) from clean
+clones with empty folders, base on 8 threads and r2 on 6 side by side.
+Hold is the worst of the three corners, overflow that of the global route
+stage.
