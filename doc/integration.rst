@@ -159,8 +159,8 @@ chain leaf by leaf along the tree, so that most links join two flip-flops
 on one leaf. ``make clock`` writes the order of each chain, from ``scan_in`` to
 ``scan_out``, to build/hje/REV/reports/scan_chains_clock.txt, and ``make
 signoff`` shifts a pattern through every chain of the final netlist. It
-passed on all eight chains of both revisions in release 1.2 (runs 52 and
-53) and release 1.1 (runs 45 and 47), chains in tree order, and in release 1.0 (chains stitched by
+passed on all eight chains of both revisions in release 1.3 (runs 56 and
+57), release 1.2 (runs 52 and 53) and release 1.1 (runs 45 and 47), chains in tree order, and in release 1.0 (chains stitched by
 location). Fault patterns for the chip's tester must follow the order of
 the layout that they test. From release 1.2 the chains also hold the 72
 spare flip-flops (70 on ``clk``, 2 on ``axi_clk``), ten more on chain 0
@@ -209,22 +209,22 @@ OAI22, 72 flip-flops, 36 TIELO and 36 TIEHI. Each cell is named
 the registers of the logic most likely to change, 24 on a grid of 8
 columns by 3 rows over the band above the macros, and one in each strip
 beside the macro row. The table gives each cluster's centre in the
-release 1.2 layouts, from ``make spare-report`` (scripts/spare_table.py
+release 1.3 layouts, from ``make spare-report`` (scripts/spare_table.py
 on the layout's spare cells); a cluster spans about 3.7 x 0.54 um.
 
 =========  ===============  =======  ================  ==============
 Cluster    Serves           Clock    Base centre (um)  r2 centre (um)
 =========  ===============  =======  ================  ==============
-spare_c00  axi slave        axi_clk  107.2, 84.8       103.1, 79.4
-spare_c01  axi readout      clk      96.6, 80.5        92.6, 75.9
-spare_c02  stage1 control   clk      62.8, 64.0        53.2, 60.5
-spare_c03  stage1 counters  clk      76.3, 78.3        58.8, 74.8
-spare_c04  stage2 control   clk      114.7, 69.7       105.2, 64.8
-spare_c05  stage2 counters  clk      75.7, 77.5        60.6, 74.5
-spare_c06  stage3 control   clk      166.1, 65.9       165.8, 61.8
-spare_c07  stage3 counters  clk      91.0, 77.2        73.6, 76.1
-spare_c08  result credits   clk      100.7, 75.9       85.9, 70.2
-spare_c09  load parser      clk      59.6, 66.4        60.7, 64.0
+spare_c00  axi slave        axi_clk  106.8, 84.8       105.3, 79.7
+spare_c01  axi readout      clk      95.7, 81.3        94.8, 75.6
+spare_c02  stage1 control   clk      58.2, 61.0        51.8, 61.0
+spare_c03  stage1 counters  clk      79.0, 76.7        64.9, 73.4
+spare_c04  stage2 control   clk      118.5, 61.8       115.3, 63.5
+spare_c05  stage2 counters  clk      79.5, 75.6        66.2, 74.0
+spare_c06  stage3 control   clk      163.5, 63.2       157.7, 60.8
+spare_c07  stage3 counters  clk      95.7, 77.0        79.4, 75.9
+spare_c08  result credits   clk      98.3, 65.9        86.8, 62.4
+spare_c09  load parser      clk      71.5, 67.8        76.5, 64.3
 spare_c10  grid 0 0         clk      15.8, 53.5        15.8, 52.4
 spare_c11  grid 0 1         clk      41.8, 53.5        41.8, 52.4
 spare_c12  grid 0 2         clk      67.7, 53.5        67.7, 52.4
@@ -244,7 +244,7 @@ spare_c25  grid 1 7         clk      197.6, 65.3       197.6, 62.6
 spare_c26  grid 2 0         clk      15.8, 77.5        15.8, 72.9
 spare_c27  grid 2 1         clk      41.8, 77.5        41.8, 72.9
 spare_c28  grid 2 2         clk      67.7, 77.5        67.7, 72.9
-spare_c29  grid 2 3         clk      94.2, 77.5        93.7, 72.9
+spare_c29  grid 2 3         clk      93.7, 77.5        93.7, 72.9
 spare_c30  grid 2 4         clk      119.7, 77.5       119.7, 72.9
 spare_c31  grid 2 5         clk      145.7, 77.5       145.7, 72.9
 spare_c32  grid 2 6         clk      171.6, 77.5       171.6, 72.9
@@ -324,8 +324,8 @@ missing arc or a line that it cannot read, and ``make test-model-check``
 shows it failing on a model with one changed arc.
 
 The views in views/base and views/r2 were written by ``make views`` from
-the layouts of release 1.2, which the flow built at ``61f1133`` (runs 52
-and 53), and committed with them.
+the layouts of release 1.3, which the flow built at ``5f448e9`` (runs 56
+and 57), and committed with them.
 Sign-off's ``rebuilt`` check holds them equal to the views that ``make views``
 builds, so after a new layout you copy them with ``make copy-views`` (with
 ``REV=r2`` for the second revision).
@@ -335,27 +335,28 @@ Figures
 
 The figures below come from ``make views`` (its block timing and clock
 pin window) and, for the drop, from the whole sign-off run (``make
-signoff``), on the release 1.2 layouts that the flow built at ``61f1133``:
-base on 8 threads (run 52) and ``r2`` on 6 (run 53), both SIGNOFF PASS.
+signoff``), on the release 1.3 layouts that the flow built at ``5f448e9``:
+base on 8 threads (run 56) and ``r2`` on 6 (run 57), both SIGNOFF PASS.
 The committed views are those of these two layouts. Insertion is the
 block's clock tree arc to its registers on the rising edge: the mean, with
 the range in parentheses.
 
 ==========================================  =======================  =======================
-Figure                                      Base (run 52)            ``r2`` (run 53)
+Figure                                      Base (run 56)            ``r2`` (run 57)
 ==========================================  =======================  =======================
-``clk`` insertion at SS                     229.1 (196.6 to 267.3)   228.4 (197.1 to 276.8)
-``clk`` insertion at TT                     173.2 (148.6 to 209.5)   172.5 (146.4 to 217.6)
-``clk`` insertion at FF                     142.5 (121.6 to 177.9)   141.8 (118.3 to 188.8)
-``axi_clk`` insertion at SS                 250.5 (243.4 to 258.4)   253.6 (244.8 to 263.6)
-``axi_clk`` insertion at TT                 185.0 (179.8 to 190.9)   186.5 (179.7 to 194.3)
-``axi_clk`` insertion at FF                 147.0 (143.0 to 151.8)   147.5 (141.6 to 154.2)
-``axi_clk`` pin edge after ``clk``'s        -14.7 to +5.2            -10.8 to +9.6
-Clock to output, latest at SS               587.5 (``load_ready``)   588.7 (``scan_out[0]``)
-Clock to output, earliest at FF             204.2 (``s_axi_*``)      203.1 (``s_axi_*``)
-Early clock to output under the model's     up to 26.2 at SS         up to 28.0 at SS
-Static drop, worst rail                     1.55% (10.8 mV)          1.21% (8.5 mV)
-Drop left to the chip                       1.45% (10.2 mV)          1.79% (12.5 mV)
+``clk`` insertion at SS                     233.9 (199.9 to 266.0)   228.2 (199.9 to 277.4)
+``clk`` insertion at TT                     176.9 (152.8 to 209.3)   171.9 (153.2 to 223.1)
+``clk`` insertion at FF                     145.6 (124.6 to 179.9)   141.1 (123.9 to 194.1)
+``axi_clk`` insertion at SS                 254.3 (246.2 to 262.2)   253.8 (245.3 to 264.2)
+``axi_clk`` insertion at TT                 187.2 (181.0 to 193.0)   186.8 (180.3 to 195.1)
+``axi_clk`` insertion at FF                 148.2 (143.0 to 152.9)   147.8 (142.1 to 155.0)
+``axi_clk`` pin edge after ``clk``'s        -10.3 to +16.5           -20.7 to +6.6
+Clock to output, latest at SS               592.0 (``s_axi_*``)      592.4 (``s_axi_*``)
+Clock to output, earliest at FF             202.2 (``result_*``)     204.2 (``result_*``)
+Early clock to output under the model's     up to 129.5 at SS        up to 126.6 at SS
+                                            (``s_axi_bvalid``)       (``s_axi_rvalid``)
+Static drop, worst rail                     2.03% (14.2 mV)          1.76% (12.3 mV)
+Drop left to the chip                       0.97% (6.8 mV)           1.24% (8.7 mV)
 Model check, arcs within 2% or 1 ps         1,658 of 1,658 at each   1,658 of 1,658 at each
                                             corner                   corner
 ==========================================  =======================  =======================
@@ -364,6 +365,10 @@ Times are in ps. The clock to output of each interface at each corner is
 printed by ``make views``. The row of the ``axi_clk`` pin edge is the
 window, over every corner, in which the crossings between the two clocks
 inside the block keep their setup and hold slack: ``axi_clk`` may reach
-the block's pin at most 5.2 ps (base) or 9.6 ps (``r2``) after ``clk``'s
-edge, so balance it slightly early. Release 1.1's figures (runs 45 and 47)
-are in this document as committed at ``9513a68``.
+the block's pin at most 16.5 ps (base) or 6.6 ps (``r2``) after ``clk``'s
+edge, so balance it slightly early. The early clock to output of
+``s_axi_bvalid`` and ``s_axi_rvalid`` lies far under the models' late
+figure, so time the host's hold on them from the early figure that
+``make views`` prints, not from the model. Release 1.2's figures (runs 52
+and 53) are in this document as committed at ``da2457b``, release 1.1's
+at ``9513a68``.

@@ -751,8 +751,12 @@ in runs/, with the runs that produced them.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``64569f6``, the last change under rtl/. The
-first routed pass asked for no RTL change: its setup, hold, slew and clock
+The RTL was frozen at commit ``64569f6``. Its one change since is
+``5f448e9``, which repairs two faults that the bench found: AXI outputs
+after an ``axi_rst_n`` of one or two edges, and the load parser's drop bit
+for a bad header outside a load (run record *Release 1.3: short reset
+pulses and the load parser's drop bit*). The first routed pass asked for
+no RTL change: its setup, hold, slew and clock
 misses were all mended in the flow and the ECO stage. From here on an RTL
 change needs a reason from a report, a review finding or a failing test, and
 that reason goes in its commit and its run record. The outline and every pin

@@ -44,8 +44,8 @@ parser's bad header while a load is open between segments
 (rtl/table_load.sv, the ``load_open`` arm of the bad-header branch), a case
 that the locked bench does not drive.
 
-Runs 56 and 57: release 1.3
----------------------------
+Runs 56 to 59: release 1.3
+--------------------------
 
 Each revision was built from a clean clone of main at ``5f448e9`` with
 build/ linked to an empty folder, base with ``THREADS=8 SIGNOFF_CORES=8``
@@ -132,3 +132,10 @@ models hold the late figure only (*Integration notes*, section Figures).
 CI (``.ci/run`` with an empty HOME in a clean clone at ``99de2f6``, which
 holds the repair and base's views) passed 12 steps in 11 minutes beside
 r2's sign-off run.
+
+The record (runs/signoff.csv, pictures, this record) was committed to
+main as ``0347bfb``, and both clones were reset to it. The release runs
+``signoff run signoff/hje.toml --release -D rev=base -j 8`` (run 58) and
+``-D rev=r2 -j 6`` (run 59), side by side on the same builds, read SIGNOFF
+PASS for ``hje-base`` and ``hje-r2``, 30 checks passed on each, record 18
+of 18, with an empty pending list.

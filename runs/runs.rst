@@ -74,6 +74,9 @@ Run    Record                        Stage reached     WNS (ps)   TNS (ps)      
 56     release_06_reset_repair,      sign-off          +7.3       0                +3.3     0         0      6,107
        base
 57     release_06_reset_repair, r2   sign-off          +6.6       0                +3.2     0         0      6,080
+58     release_06_reset_repair,      release           +7.3       0                +3.3     0         0      6,107
+       base
+59     release_06_reset_repair, r2   release           +6.6       0                +3.2     0         0      6,080
 =====  ============================  ================  =========  ===============  =======  ========  =====  =========
 
 Runs 1 to 9 use ideal clocks. Later runs use the built trees, with placement
@@ -154,6 +157,7 @@ side, and the release runs (54, 55) at ``da2457b`` on the same builds.
 Runs 56 and 57 are release 1.3: the RTL repair of ``5f448e9``
 synthesized and laid out again for both revisions, with the whole
 sign-off, the project's checks and the record (base 56, r2 57) from clean
-clones with empty folders, base on 8 threads and r2 on 6 side by side.
-Hold is the worst of the three corners, overflow that of the global route
+clones with empty folders, base on 8 threads and r2 on 6 side by side,
+and the release runs (58, 59) at ``0347bfb`` on the same builds. Hold is
+the worst of the three corners, overflow that of the global route
 stage.
