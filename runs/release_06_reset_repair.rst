@@ -10,9 +10,8 @@ needed no patch, no spare cell and no [frozen] table.
 The faults
 ----------
 
-Both were found by the bench of the locked limits, copied again with
-``rsync -rl --exclude pending ../shared/lock/ .`` (``signoff lock`` then read
-LOCK PASS, 40 files). On the RTL of release 1.2, ``signoff run
+Both were found by the bench of the locked limits, copied again into the
+project (``signoff lock`` then read LOCK PASS, 40 files). On the RTL of release 1.2, ``signoff run
 signoff/hje.toml --only design,bench`` failed two runs:
 
 - ``test=load``: "STATUS after a failed load reads 00022009, expected
