@@ -209,11 +209,12 @@ link while the tables are valid, the tables stop being valid and
 against the old tables. ``load_ready`` is high only once ``probe_ready`` has
 been low for a cycle and the engine holds no tuple anywhere (the idle state of
 STATUS). ``load_ready`` is high at the latest from the second edge after the
-first load word is offered or the engine's last result is sent, whichever is
-later. From then on the engine takes a load word on every edge on which
-``load_valid`` is high. The one exception is a load word taken on the second
-edge after the last word of a clean load: ``load_ready`` is then low on the
-next edge.
+first load word is offered or the last tuple leaves the engine (its last
+result is sent, or a stage drops it), whichever is later. From then on the
+engine takes a load word on every edge on which ``load_valid`` is high. The
+one exception is a word taken on the second edge after the last word of a
+clean load, when none was taken on the edge between: ``load_ready`` is then
+low on the next edge.
 
 The parser follows these rules:
 
@@ -252,10 +253,12 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data. AxPROT is not
 used. It serves one transaction at a time: it raises ``s_axi_awready`` and
 ``s_axi_wready`` together, only when both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and takes no further request until the response has
-been accepted. When the slave is free, a waiting read goes before a waiting
-write, whichever was offered first, so a read offered with a write returns
-the value from before the write. When it is free, it takes a request on the
-third ``axi_clk`` edge at which the request is offered.
+been accepted. The slave chooses a request on an ``axi_clk`` edge on which the
+request is offered, the slave holds no other request, and the edge two later
+is live (see Resets). A read goes before a write offered on the same edge.
+The slave takes the chosen request two edges later and holds it until its
+response is accepted, and it can choose the next one on that edge. A read
+offered with a write therefore returns the value from before the write.
 
 =============  =======  ======  ==============================================
 Address        Name     Access  Content
@@ -297,8 +300,9 @@ would take effect, is ignored and answered SLVERR. Byte lanes whose
 STATUS act only where their lane is strobed. OKAY is 0 and SLVERR is 2.
 
 ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` keep the values of the
-last response until the next one. ``axi_rst_n`` sets both responses to OKAY
-and leaves ``s_axi_rdata`` unchanged.
+last response until the next one. ``axi_rst_n`` sets both responses to OKAY,
+and ``s_axi_rdata`` then holds the data of the last read taken before it,
+answered or not.
 
 The counters are 32 bits and wrap. A counter clear and an increment on the same
 edge leave the counter at zero. Which counts of a tuple in flight fall before
@@ -370,7 +374,8 @@ Credits at zero                                    ``result_valid`` stays low, t
 East neighbour reset                               ``result_up`` falls, credits cleared, tuples
                                                    kept and sent after credits return
 AXI read and write on one edge                     Read first, returns the old value
-AXI read and write of one register                 Served in turn, read first
+AXI read and write of one register                 Served in turn, in the order in which they
+                                                   are chosen
 Counter clear and increment on one edge            Counter is zero
 Mask write while not idle                          Ignored, SLVERR
 Unmapped read or write                             Read data 0, SLVERR
