@@ -334,10 +334,11 @@ of both revisions passed `signoff` and every project check in runs 56 and
 57, with utilization inside both bands (50.7% and 55.6%); the release
 runs 58 and 59 at `0347bfb` read SIGNOFF PASS for both, 30 checks passed
 on each, record 18 of 18. signoff/pending is empty. CI (`make ci`,
-12 steps) passed in a clean clone with an empty HOME at `125d7cb` (11
-minutes) and at `99de2f6` (11 minutes, beside r2's sign-off run); the
-commits after `125d7cb` change only the run record and this README. Earlier it passed at `61f1133`, `bbe9f48`,
-`40d6704`, `1615ce6`, `437a945`, `e000e8a`, `0c80557` and `6c02f7e`.
+12 steps) passed in a clean clone with an empty HOME at `1a43ef1` (about
+12 minutes); the commits after the record `0347bfb` change documents
+alone. Earlier it passed at `125d7cb`, `99de2f6`, `61f1133`,
+`bbe9f48`, `40d6704`, `1615ce6`, `437a945`, `e000e8a`, `0c80557` and
+`6c02f7e`.
 
 Open:
 
