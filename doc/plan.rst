@@ -735,6 +735,17 @@ Run                      Content
                          rule and the credit round trip
 =======================  ======================================================
 
+That bench is part of the locked limits. Beside it, the extra bench
+tests/reset_sticky/hje_reset_sticky_tb.sv (run ``test=reset_sticky``) sets
+the three sticky STATUS bits one at a time through the ports (a stage 0
+header with the first-segment flag, a stray data word, 256 credits), checks
+each, pulses ``rst_n`` for four ``axi_clk`` edges and checks that all three
+read 0 (*Hash join engine interface*, section Registers). The sign-off
+command counts it in coverage and mutants, but not at a release.
+``make test-checks`` runs it with Verilator on rtl/, where it must pass, and
+on a copy with load_error's reset removed
+(tests/cases/load_error_reset.patch), where it must fail.
+
 Short scripts in the project cover what the sign-off command does not measure:
 
 * a scan shift through every chain,

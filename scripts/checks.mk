@@ -33,12 +33,23 @@ define expect_failure
 endef
 
 test-checks:
-	@rm -rf $(CHECKS_DIR)/tests $(CHECKS_DIR)/bad_reset
-	@mkdir -p $(CHECKS_DIR)/tests $(CHECKS_DIR)/bad_reset
+	@rm -rf $(CHECKS_DIR)/tests $(CHECKS_DIR)/bad_reset $(CHECKS_DIR)/load_error_reset
+	@mkdir -p $(CHECKS_DIR)/tests $(CHECKS_DIR)/bad_reset $(CHECKS_DIR)/load_error_reset
 	@cp -r rtl $(CHECKS_DIR)/bad_reset/
 	@patch -s -p1 -d $(CHECKS_DIR)/bad_reset < tests/four_state/bad_reset.patch \
 	  || echo "test-checks: bad_reset.patch did not apply"
+	@cp -r rtl $(CHECKS_DIR)/load_error_reset/
+	@patch -s -p1 -d $(CHECKS_DIR)/load_error_reset < tests/cases/load_error_reset.patch \
+	  || echo "test-checks: load_error_reset.patch did not apply"
 	$(call expect_failure,four_state_bad_reset,scripts/four_state.sh $(CHECKS_DIR)/bad_reset/rtl $(CHECKS_DIR)/bad_reset,four-state: FAIL quiet s_axi_bvalid)
+	@echo "test-checks: running reset_sticky_clean"
+	@if scripts/reset_sticky.sh rtl $(CHECKS_DIR)/reset_sticky_clean > $(CHECKS_DIR)/tests/reset_sticky_clean.log 2>&1; then \
+	  echo "test-checks: PASS reset_sticky_clean (the sticky-bits bench passes on rtl/)"; echo PASS >> $(CHECKS_DIR)/tests/results; \
+	else \
+	  tail -n 3 $(CHECKS_DIR)/tests/reset_sticky_clean.log; \
+	  echo "test-checks: FAIL reset_sticky_clean (the sticky-bits bench fails on rtl/)"; echo FAIL >> $(CHECKS_DIR)/tests/results; \
+	fi
+	$(call expect_failure,reset_sticky_load_error,scripts/reset_sticky.sh $(CHECKS_DIR)/load_error_reset/rtl $(CHECKS_DIR)/load_error_reset,BENCH FAIL reset_sticky: STATUS after rst_n reads 00020009)
 	$(call expect_failure,slvt_netlist,scripts/check_slvt.py tests/cases/slvt_bad/netlist.v,FAIL slvt_share 40.00% of 10 standard cells)
 	$(call expect_failure,slvt_def,scripts/check_slvt.py tests/cases/slvt_bad/netlist.def,FAIL slvt_share 40.00% of 10 standard cells)
 	$(call expect_failure,slvt_no_cells,scripts/check_slvt.py tests/cases/slvt_bad/no_cells.v,FAIL no cell instances found)

@@ -94,6 +94,13 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# Sticky STATUS bits across rst_n, beside the locked bench
+[[extra_bench]]
+top = "hje_reset_sticky_tb"
+files = ["tests/reset_sticky/hje_reset_sticky_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_sticky"]
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

@@ -323,7 +323,10 @@ engine plan*), the review table (*Design review*), the reference model and
 its vectors, the RTL (frozen at `64569f6`, with the reset-pulse and
 parser repair of `5f448e9` the only change since), the self-checking
 testbench with its eleven runs, mutants and coverage (the bench and its vector folders are
-part of the locked limits), constraints by mode, the flow from synthesis to
+part of the locked limits), an extra bench that sets the three sticky
+STATUS bits and checks that `rst_n` clears them (counted by `signoff` in
+coverage and mutants but not at a release, and shown by `make
+test-checks` failing on RTL whose load_error has no reset), constraints by mode, the flow from synthesis to
 GDS for both revisions from one netlist (SHA-256 `ec238a86...` of
 build/hje/REV/synth.v in both), with its spare-cell step, three ECO rounds
 and power recovery, the hand-off views and their model check, scan chains
