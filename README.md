@@ -337,9 +337,10 @@ of both revisions passed `signoff` and every project check in runs 56 and
 57, with utilization inside both bands (50.7% and 55.6%); the release
 runs 58 and 59 at `0347bfb` read SIGNOFF PASS for both, 30 checks passed
 on each, record 18 of 18. signoff/pending is empty. CI (`make ci`,
-12 steps) passed in a clean clone with an empty HOME at `1a43ef1` (about
-12 minutes); the commits after the record `0347bfb` change documents
-alone. Earlier it passed at `125d7cb`, `99de2f6`, `61f1133`,
+12 steps) passed in a clean clone with an empty HOME at `ecd9033` (about
+10 minutes); the commits after the record `0347bfb` change documents and
+tests alone, with no RTL, constraint or flow change. Earlier it passed at
+`1a43ef1`, `125d7cb`, `99de2f6`, `61f1133`,
 `bbe9f48`, `40d6704`, `1615ce6`, `437a945`, `e000e8a`, `0c80557` and
 `6c02f7e`.
 
@@ -365,6 +366,12 @@ Open:
   drop bit*), but no bench run pulses `rst_n` for a single `axi_clk` edge.
   The locked bench reaches all RTL lines but two: a bad header while a
   load is open between segments.
+- A sticky STATUS bit that loses its reset passes the locked bench, which
+  never holds such a bit set across `rst_n`. The extra bench
+  tests/reset_sticky/hje_reset_sticky_tb.sv catches it (for load_error in
+  `make test-checks`, and by hand for load_drop and credit_overflow), but
+  `signoff` does not count an extra bench at a release, so the release
+  bars for mutants and coverage rest on the locked bench alone.
 - The flow took 156.8 minutes (base) and 212.5 (r2) for release 1.3,
   against 64.9 and 86.0 for 1.2, on a replacement machine; the cause was
   not read.
